@@ -1,0 +1,20 @@
+// Clock gate
+module chn_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  logic enable_latched;
+
+  // hold the enable while the clock is high
+  always_latch begin
+    if (!clk) begin
+      enable_latched = en | test_en;
+    end
+  end
+
+  assign gclk = clk & enable_latched;
+
+endmodule
