@@ -33,7 +33,10 @@ assertion, script or run that covers the case.
        about 8% of all samples with ``axis_tready`` high.
      - high
      - A shared pool of 32 packet buffers, a buffer freed when its
-       transmission starts, and earliest-deadline-first transmission.
+       transmission starts, and transmission in the order buffers became
+       full. With one shared pool every transmission start frees a buffer
+       for any carrier, so this order frees buffers exactly as fast as
+       earliest-deadline order.
      - Runs ``unequal`` (15 x 1 + 49, 4 x 1 + 60) and ``neighbours``
        (15 x 1 + 8) with no sample loss; ``model/pool.py`` over the worst and
        300 random maps.

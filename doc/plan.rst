@@ -364,8 +364,11 @@ of one carrier into a 64-bit bank word. A carrier takes a free buffer when its
 packet starts, and a buffer returns to the pool when its transmission starts. The
 writer of a new packet may then follow the link reader through that buffer, and
 an index compare drops the packet if the writer would overtake a stalled reader.
-Full buffers are sent earliest deadline first. When a carrier finds no free
-buffer its samples are dropped up to its next packet boundary and counted
+Full buffers are sent in the order in which they became full. Every
+transmission start returns one buffer to the shared pool, whichever carrier owns
+it, so the order of service does not change how many buffers are free, and this
+order drops no sample that earliest-deadline order would keep. When a carrier
+finds no free buffer its samples are dropped up to its next packet boundary and counted
 (SAMPLES_DROPPED), and its next packet sent reports the loss in the trailer.
 Only backpressure on ``axis_tready`` can cause this: the reference model runs
 the pool over the worst maps at full link rate and reports the peak number of
