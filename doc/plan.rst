@@ -118,6 +118,23 @@ as a signed fraction with ``COEF_W - 1`` fractional bits. Unused upper bits are
 ignored. The exact sum of the ``TAPS`` products (at most 33 bits) is rounded by
 ``S`` bits and saturated to 18 bits. ``TAPS`` is a parameter of ``whittling_chn``.
 
+``TAPS`` is 3. It was chosen at the first synthesis, which counted the whole
+block at the slow corner before scan, clock tree and repair:
+
+=====  =========  ===========  ==================================
+TAPS   cells      area (um2)   prototype stopband (quantized)
+=====  =========  ===========  ==================================
+3      56,999     8,203        40.7 dB
+4      59,027     8,473        47.3 dB
+5      59,133     8,468        61.7 dB
+=====  =========  ===========  ==================================
+
+The clock tree, hold buffers and repair are expected to add about 10% on
+ASAP7 (hold repair alone is about one buffer for every four scan flip-flops),
+so every choice lands above the 50,000 cells of the statement of work, and
+TAPS 3 comes nearest. The prototype at TAPS 3 has 0.10 dB of passband ripple,
+40.7 dB of stopband attenuation and adjacent bins crossing at -3.0 dB.
+
 Each branch keeps its ``TAPS - 1`` past samples in the two history macros, read
 at address ``n`` with the sample and written back with the shifted history a few
 cycles later. The same address is next read 64 valid samples later, so a read

@@ -1,6 +1,6 @@
 // Whittling-CHN channelizer
 module whittling_chn #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic         dsp_clk,
   input  logic         dsp_rst_n,
