@@ -359,7 +359,8 @@ trailer  content
 24       sample loss enable, 1
 19       calibrated time: time valid of the first sample's frame
 12       sample loss: samples of this carrier were dropped since its previous
-         packet
+         packet, for want of a buffer or in a partial packet discarded at a
+         discontinuity
 7        E, 0
 6        0
 5:0      position of the first sample's bin within its carrier (0 for the

@@ -362,6 +362,7 @@ def packetize(words, stream_base, stats):
     counts = {}
     time = None
     positions = {}
+    lost = set()
     for tag, word in words:
 
         # Take a descriptor, discarding partial packets on a discontinuity
@@ -370,7 +371,9 @@ def packetize(words, stream_base, stats):
             fraction = word & 0x7FFFFFFF
             time = (seconds, fraction, (tag >> 9) & 1)
             if (tag >> 8) & 1:
-                stats.partial_discards += sum(1 for p in filling.values() if p["samples"])
+                discarded = {carrier for carrier, p in filling.items() if p["samples"]}
+                stats.partial_discards += len(discarded)
+                lost |= discarded
                 filling = {}
             positions = {}
             continue
@@ -392,6 +395,8 @@ def packetize(words, stream_base, stats):
             if len(current["samples"]) == PACKET_SAMPLES:
                 count = counts.get(carrier, 0)
                 counts[carrier] = (count + 1) & 0xF
+                current["loss"] = carrier in lost
+                lost.discard(carrier)
                 packets.append(build_packet(carrier, count, stream_base, current))
                 filling[carrier] = {"samples": []}
     return packets
@@ -407,7 +412,7 @@ def build_packet(carrier, count, stream_base, packet):
         fraction,
     ]
     words += packet["samples"]
-    words.append(TRAILER | (valid << 19) | packet["position"])
+    words.append(TRAILER | (valid << 19) | (int(packet.get("loss", False)) << 12) | packet["position"])
     return Packet(carrier, words)
 
 

@@ -1,4 +1,4 @@
-// Glitch-free clock switch
+// Clock switch, glitch-free on clock 0
 module chn_clock_mux (
   input  logic clk0,
   input  logic clk1,
@@ -6,29 +6,27 @@ module chn_clock_mux (
   output logic clk_out
 );
 
-  logic [1:0] other_off;
-  logic       enable0;
-  logic       enable1_sync;
-  logic       enable1;
+  logic select0;
+  logic enable0;
 
-  // Clear the clk1 enable at once when clk1 is deselected. The switch is made
-  // with clk1 low, and clk1 may then stop, so its enable must not wait for an edge.
-  always_ff @(negedge clk1 or negedge sel) begin
-    if (!sel) begin
-      enable1_sync <= 1'b0;
-      enable1 <= 1'b0;
-    end else begin
-      enable1_sync <= !enable0;
-      enable1 <= enable1_sync;
-    end
-  end
+  // Bring the select into the clock 0 domain
+  chn_sync u_select0 (
+    .clk (clk0),
+    .rst (1'b0),
+    .d   (~sel),
+    .q   (select0)
+  );
 
-  // enable clk0 once clk1 is off, changing only while clk0 is low
+  // Change the clock 0 enable on the falling edge, so that clock 0 is cut and restored only
+  // between pulses. The switch runs ahead of every domain reset and needs none, as the enable
+  // settles three cycles after clock 0 starts.
   always_ff @(negedge clk0) begin
-    other_off <= {other_off[0], !enable1};
-    enable0 <= !sel & other_off[1];
+    enable0 <= select0;
   end
 
-  assign clk_out = (clk0 & enable0) | (clk1 & enable1);
+  // Pass clock 1 once clock 0 is off, and cut it as soon as the select falls. Clock 1 has no
+  // enable of its own, since it may be stopped at any time and such an enable could stay stuck,
+  // so clock 1 must stay low from a change of the select until clock 0 has switched.
+  assign clk_out = (clk0 & enable0) | (clk1 & sel & ~enable0);
 
 endmodule

@@ -7,54 +7,54 @@ module chn_occ (
   output logic clk_out
 );
 
-  // Take scan_en only while scan_clk is low. scan_en changes in the high
-  // phase, so the select below never changes under a high scan_clk.
-  logic shift;
+  logic       shift_latched;
+  logic       shift_seen;
+  logic [1:0] pulses_left;
+  logic       capture_enable;
+  logic       capture_clock;
+  logic       test_clock;
 
+  // Latch scan_en while scan_clk is low, so the clock select changes only in that phase
   always_latch begin
     if (!scan_clk) begin
-      shift = scan_en;
+      shift_latched = scan_en;
     end
   end
 
-  // see the end of shift in the functional clock domain
-  logic [2:0] shift_sync;
-  logic [1:0] pulses_left;
+  // Follow the latched scan_en in the functional clock domain
+  chn_sync u_shift_seen (
+    .clk (func_clk),
+    .rst (1'b0),
+    .d   (shift_latched),
+    .q   (shift_seen)
+  );
 
+  // Load two pulses during shift and release them once shift ends. The count needs no reset,
+  // because every capture follows a shift that loads it.
   always_ff @(posedge func_clk) begin
-    shift_sync <= {shift_sync[1:0], shift};
-  end
-
-  // count exactly two functional cycles after each shift
-  always_ff @(posedge func_clk) begin
-    if (shift_sync[1]) begin
-      pulses_left <= 2'd0;
-    end else if (shift_sync[2]) begin
+    if (shift_seen) begin
       pulses_left <= 2'd2;
     end else if (pulses_left != 2'd0) begin
       pulses_left <= pulses_left - 2'd1;
     end
   end
 
-  // gate the functional clock for the capture pulses
-  logic capture_clk;
+  assign capture_enable = ~shift_seen & (pulses_left != 2'd0);
 
   chn_clock_gate u_capture_gate (
     .clk     (func_clk),
-    .en      (pulses_left != 2'd0),
+    .en      (capture_enable),
     .test_en (1'b0),
-    .gclk    (capture_clk)
+    .gclk    (capture_clock)
   );
 
-  // pass scan_clk in shift and the capture pulses otherwise
-  logic test_clk;
+  // Pass scan_clk while shifting and the capture pulses otherwise
+  assign test_clock = shift_latched ? scan_clk : capture_clock;
 
-  assign test_clk = shift ? scan_clk : capture_clk;
-
-  // return to the functional clock when test mode ends
-  chn_clock_mux u_mode_mux (
+  // Return to the functional clock outside test mode
+  chn_clock_mux u_mode (
     .clk0    (func_clk),
-    .clk1    (test_clk),
+    .clk1    (test_clock),
     .sel     (test_mode),
     .clk_out (clk_out)
   );

@@ -58,7 +58,10 @@ module chn_reg_bridge (
     .q   (ack_seen)
   );
 
-  // Issue, withdraw and reissue the request level
+  // Issue, withdraw and reissue the request level. A new level rises only once the acknowledge
+  // of the last one is seen low. The target clock must run at least twice as fast as the cfg
+  // clock, as in functional mode, so that the target sees every withdrawn level low before it
+  // could answer it.
   always_ff @(posedge c_clk) begin
     if (c_rst) begin
       state <= IDLE;
@@ -137,6 +140,7 @@ module chn_reg_bridge (
     end
   end
 
+  // Hold the access for the target
   always_ff @(posedge t_clk) begin
     if (take) begin
       tgt_we    <= c_we;
@@ -153,14 +157,14 @@ module chn_reg_bridge (
     end
   end
 
-  // Acknowledge a finished access unless its level fell meanwhile, and drop the acknowledge
-  // once the level is seen low. The acknowledge is high from a target reset until the target
-  // is armed, so that the cfg side cannot raise a level that the target would not take.
+  // Acknowledge a finished access only if its level stood throughout, and drop the acknowledge
+  // once the level is seen low. A level that fell meanwhile belonged to an attempt that the cfg
+  // side has withdrawn, and its acknowledge would be taken for the next one.
   always_ff @(posedge t_clk) begin
     if (t_rst) begin
-      ack <= 1'b1;
+      ack <= 1'b0;
     end else if (busy && tgt_done) begin
-      ack <= ~armed;
+      ack <= level_seen & ~armed;
     end else if (!level_seen && !busy) begin
       ack <= 1'b0;
     end

@@ -170,16 +170,13 @@ module chn_regs (
     end
   end
 
-  // Keep each reset seen until software clears it, a reset still present winning over the clear
+  // Keep each reset seen until software clears it. A reset still present wins over both the clear
+  // and the cfg reset, so that a target reset overlapping a cfg reset is still reported.
   assign clear_seen = (state == ACCESS) & local_hit & write & (address[1:0] == 2'd2);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= '0;
-    end else begin
-      reset_seen[0] <= dsp_in_reset | (reset_seen[0] & ~(clear_seen & data[0]));
-      reset_seen[1] <= pkt_in_reset | (reset_seen[1] & ~(clear_seen & data[1]));
-    end
+    reset_seen[0] <= dsp_in_reset | (reset_seen[0] & ~rst & ~(clear_seen & data[0]));
+    reset_seen[1] <= pkt_in_reset | (reset_seen[1] & ~rst & ~(clear_seen & data[1]));
   end
 
   assign ctrl_enable   = ctrl[0];
