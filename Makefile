@@ -1,0 +1,83 @@
+# Whittling-CHN build
+
+BLOCK := whittling_chn
+BUILD := build/$(BLOCK)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+MODES := func shift capture
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Yosys's abc stalls with a long temporary path
+export TMPDIR := /tmp
+export BLOCK TAPS
+
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SETUP := flow/$(BLOCK)/setup.tcl
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SDC := $(wildcard constraints/*.sdc)
+PLACE_SDC := constraints/func.sdc constraints/clocks.sdc constraints/crossings.sdc
+
+.PHONY: synth floorplan place timing ci clean FORCE
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+timing: $(REPORTS)/3_place_timing.txt
+
+# Record a stage's inputs by content, and touch the record only when they change
+define record
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth.inputs: FORCE
+	$(call record,design.json $(RTL) flow/synth.tcl $(wildcard flow/cells/*) $(SETUP),TAPS=$(TAPS))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.inputs
+	@echo "synthesis$(if $(TAPS), with TAPS = $(TAPS)), log in $(LOGS)/1_synth.log"
+	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	@tail -n 4 $(REPORTS)/1_synth_stat.txt
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v flow/link.tcl
+	$(OPENROAD) flow/link.tcl 2>&1 | tee $(LOGS)/1_link.log
+
+# Floorplan
+$(BUILD)/floorplan.inputs: FORCE $(BUILD)/1_synth.odb
+	$(call record,$(BUILD)/1_synth.v $(BUILD)/1_synth_unscanned.txt flow/$(BLOCK)/floorplan.tcl flow/scan_swap.tcl $(FLOW_LIB) $(SETUP))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
+	$(OPENROAD) flow/$(BLOCK)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# Placement
+$(BUILD)/place.inputs: FORCE $(BUILD)/2_floorplan.odb
+	$(call record,$(BUILD)/floorplan.inputs flow/place.tcl $(FLOW_LIB) $(SETUP) $(PLACE_SDC))
+
+$(BUILD)/3_place.odb: $(BUILD)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Timing of the placed design in every mode
+$(BUILD)/timing.inputs: FORCE $(BUILD)/3_place.odb
+	$(call record,$(BUILD)/place.inputs flow/timing.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+
+$(REPORTS)/3_place_timing.txt: $(BUILD)/timing.inputs
+	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/3_place_$$mode.log || exit 1; done
+	cat $(REPORTS)/3_place_*_summary.txt > $@
+
+# Continuous integration: the bench, the flow through placement, and the early sign-off of the placed design
+ci:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench
+	$(MAKE) place
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)
