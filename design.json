@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -85,7 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=unequal",
+      "+test=neighbours",
+      "+test=swap",
+      "+test=gaps",
+      "+test=backpressure",
+      "+test=reset_dsp",
+      "+test=reset_pkt",
+      "+test=reset_cfg",
+      "+test=restart",
+      "+test=bridge",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -327,7 +327,10 @@ module chn_merge (
 
   assign descriptor_write = valid_at[5] & first_at[5];
   assign pair_write = valid_at[5] & odd_at[5];
-  assign write_strobe = descriptor_write | pair_write;
+
+  // Skip the rest of a frame once one of its words is lost, so that a frame
+  // reaches the FIFO whole or not at all and the writer resumes at a descriptor.
+  assign write_strobe = descriptor_write | (pair_write & !word_lost);
   assign write_lost = write_strobe & (fifo_full | fifo_hold);
   assign fifo_we = write_strobe & !fifo_full & !fifo_hold;
 
