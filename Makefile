@@ -73,11 +73,26 @@ $(REPORTS)/3_place_timing.txt: $(BUILD)/timing.inputs
 	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/3_place_$$mode.log || exit 1; done
 	cat $(REPORTS)/3_place_*_summary.txt > $@
 
-# Continuous integration: the bench, the flow through placement, and the early sign-off of the placed design
+# Own checks: clock controller simulation, four-state reset check, floorplan and scan rules
+.PHONY: check-occ check-reset check-floorplan check-model
+check-occ:
+	tests/occ/run.sh $(BUILD)/checks/occ
+
+check-reset:
+	tests/reset/run.sh $(BUILD)/checks/reset
+
+# Reads the databases as they are, so that it never triggers a rebuild
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-model:
+	python3 model/test_model.py
+	for case in tests/cases/*/; do python3 model/chn_model.py --case $$case --check || exit 1; done
+
+# Continuous integration: function checks beside the flow through placement, then the placed design's checks
+.PHONY: ci
 ci:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench
-	$(MAKE) place
-	signoff run signoff/$(BLOCK).toml --early $(BUILD)/3_place.odb
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
