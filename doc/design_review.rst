@@ -73,7 +73,8 @@ assertion, script or run that covers the case.
      - medium
      - ``scan_en`` passes a latch open while ``scan_clk`` is low, and the
        controller's own clock gate has its test enable tied low.
-     - Controller simulation (not yet run).
+     - Controller simulation, ``make check-occ`` (121 scenarios for each
+       controller).
    * - R7
      - After a dsp reset the timestamps restart at zero with nothing in the
        packet to show it.

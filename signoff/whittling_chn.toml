@@ -39,3 +39,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/occ_three_pulses.patch"
+command = "make check-occ"
+says = "3 capture edges after a trigger, expected 2"
+
+[[fault]]
+patch = "tests/faults/occ_no_latch.patch"
+command = "make check-occ"
+says = "rising edge on neither clock"
+
+[[fault]]
+patch = "tests/faults/link_valid_no_reset.patch"
+command = "make check-reset"
+says = "axis_tvalid is unknown"
+
+[[fault]]
+name = "filter_macro_off_west_edge"
+build = "openroad -no_init -no_splash -exit tests/faults/move_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL filter macros: u_pfb.u_coef.u_macro not against the west core edge"
+needs = ["build/whittling_chn/2_floorplan.odb", "build/whittling_chn/3_place.odb", "build/whittling_chn/1_synth_unscanned.txt"]

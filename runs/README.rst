@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off checks that decided
+something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3%
+setup uncertainty, ideal clocks and wires estimated from placement, unless the
+row says otherwise. Hold at the fast corner before the clock tree is not yet
+repaired and is listed for reference. Figures rest on the typical-only SRAM
+views, with a 10% derate on the macros, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS dsp / pkt (ps)
+     - TNS dsp (ps)
+     - hold, fast (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - taps_trial
+     - 22c6acf
+     - synthesis, TAPS 3, 4, 5
+     -
+     -
+     -
+     -
+     -
+     - 8,203 / 8,473 / 8,468
+   * - place_taps4
+     - before 22c6acf
+     - placement, TAPS 4
+     - -5.9 / +35.3
+     - -112.8
+     - -15.7 / -15.5
+     - not routed
+     - not routed
+     - 9,400 (about)
+   * - place_main
+     - 67c0820
+     - placement, TAPS 3
+     - -5.8 (func), -14.5 (capture) / +28.0
+     - -84.5 (func), -436.0 (capture)
+     - -16.3 / -15.7
+     - not routed
+     - not routed
+     - 9,381
+   * - ci_clone
+     - ec2e718
+     - placement, from a clean clone
+     - as place_main
+     - as place_main
+     - as place_main
+     - not routed
+     - not routed
+     - 9,381
+   * - mutants_1
+     - 26fd038
+     - sign-off mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+``taps_record.rst``
+   The trial synthesis that set TAPS to 3.
+
+``place_record.rst``
+   The first placements, the paths that repair closed, and what is left.
+
+``bench_record.rst``
+   The bench's first full run on the RTL, the FIFO fault it found, and the
+   first mutant run.
