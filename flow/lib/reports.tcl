@@ -78,14 +78,28 @@ proc slack_by_clock {side corner} {
   return [list $worst $total]
 }
 
-# Sum failing setup slack by unit, the first level of the endpoint's instance name
+# Name the unit of a pin: the first level of its instance name, or the register's name where synthesis
+# named it after a top-level signal
+proc unit_of {pin} {
+  set instance [lindex [split $pin /] 0]
+  if {[string first . $instance] < 0} {
+    return [lindex [split $instance {[$}] 0]
+  }
+  return [lindex [split $instance .] 0]
+}
+
+# Sum failing setup slack by unit, taken from the endpoint, or from the startpoint where the endpoint is a top-level register
 proc slack_by_unit {corner} {
   set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
   set worst [dict create]
   set count [dict create]
   foreach end [find_timing_paths -path_delay max {*}$where -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_full_name [get_property $end endpoint]]
-    set unit [lindex [split [lindex [split $pin /] 0] .] 0]
+    set unit [unit_of $pin]
+    if {![string match u_* $unit]} {
+      set start [unit_of [get_full_name [get_property $end startpoint]]]
+      set unit [expr {[string match u_* $start] ? $start : $unit}]
+    }
     set slack [get_property $end slack]
     if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
       dict set worst $unit $slack

@@ -1,0 +1,84 @@
+# Whittling-CHN
+
+Whittling-CHN is a 64-bin critically sampled polyphase channelizer with VITA-49
+packet output. It takes one complex 14-bit sample in every 1.125 GHz cycle,
+filters it through a 3-tap polyphase filter bank and a 64-point streaming FFT,
+rotates each bin by its phasor, groups the bins into up to 16 carriers and sends
+one VITA-49 stream per carrier on a 64-bit AXI4-Stream link at 1 GHz. It is one
+flat block, `whittling_chn`, in ASAP7, with about 59,000 cells and 10 SRAM
+macros, to be signed off in three modes (func, shift, capture).
+
+<img src="runs/placed.png" width="240" alt="placed layout">
+
+The design is placed, not yet routed, and it is not signed off. The figures
+below come from commit 67c0820 (run `place_main` in `runs/`) and the bench and
+mutant runs of commit 26fd038, unless a row names another run. Timing rests on
+the typical-only SRAM views, so every slack is an estimate.
+
+## Targets
+
+| target | limit | measured | run | status |
+|---|---|---|---|---|
+| dsp_clk setup, SS, OCV, placed | 889 ps, WNS >= -44 ps before routing | -5.8 ps func, -14.5 ps capture | place_main | met for placement |
+| pkt_clk setup, SS, OCV, placed | 1000 ps, WNS >= -50 ps before routing | +28.0 ps func and capture | place_main | met for placement |
+| setup and hold, all modes, SS and FF, routed | no negative slack | hold at FF -16.3 ps before the clock tree and hold repair | place_main | open |
+| skew per domain | 80 ps | no clock tree yet | | open |
+| insertion delay, dsp_clk and pkt_clk | 350 ps | no clock tree yet | | open |
+| starting utilization | 54% | 54.3% | place_main | met |
+| outline | 1.2 tall by 1 wide | core 144.45 x 172.80 um (1.196) | place_main | met |
+| signal routing | M1 to M7 | set in the flow, not routed yet | | open |
+| SLVT share | at most 35% of cells | 2.6% after placement | place_main | met so far |
+| static IR drop | 3% per rail | not run | | open |
+| controller simulation | two pulses a trigger, none in shift, clean return | 242 scenarios pass | `make check-occ` | met |
+| capture-bus latency | exactly two register stages | bench run `capture` passes on RTL; netlist count not written yet | bench | open for the netlist |
+| sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
+| size | about 50,000 cells (ceiling 100,000) | 59,313 placed cells | place_main | over the plan, under the ceiling |
+
+## Status
+
+Closed:
+- The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
+  (`doc/design_review.rst`).
+- The bit-exact reference model, the prototype filter and the buffer-pool
+  analysis (`model/`), and the generated cases (`tests/cases/`).
+- The whole RTL at full size (`rtl/`), with TAPS 3 set by trial synthesis.
+- The self-checking bench (`tb/chn_tb.sv`, twelve runs, all passing) and line
+  and branch coverage above 90%.
+- Constraints for the three modes and the flow through placement, with placed
+  timing within 5% of the period.
+- The controller simulation, the four-state reset check and the floorplan and
+  scan rule check, each seen to fail on a planted fault.
+
+Open, each listed in `signoff/pending`:
+- Mutants: 25 of 30 caught in the first draw, one under the bar.
+- Scan chain stitching, clock trees, routing, GDS and the whole sign-off run.
+- Flat timing across a hierarchy does not apply, because the block is flat.
+
+## Documents
+
+| document | content |
+|---|---|
+| doc/plan.rst | specification: function, numerics, packet format, resets, clocks, floorplan |
+| doc/interface.rst | ports, registers, and the outcome wherever requests meet |
+| doc/design_review.rst | faults found in the plan, their fixes and covering tests |
+| runs/ | table of runs and a record of each run that decided something |
+
+## Tools
+
+The build needs the installed Yosys (with read_slang), OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the ASAP7 platform
+under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks beside the flow through placement, then the early sign-off of the placed design and the project's own checks |
+| `make synth`, `make floorplan`, `make place`, `make timing` | one flow stage each, into `build/whittling_chn/` |
+| `make check-occ`, `make check-reset`, `make check-floorplan`, `make check-model` | the project's own checks |
+| `python3 model/gen_cases.py` | regenerate the test cases from the model |
+
+## Test command
+
+    make ci
+
+CI (`.ci/run`) installs its packages and runs this command.
