@@ -526,8 +526,30 @@ fakeregfile_128x64     3      8.36 x 33.6      843
 fakeram_256x64         4      16.72 x 42.0     2,809
 =====================  =====  ===============  ==========
 
-The plan's estimate of 7,800 um2 of cells gives a core of about 22,400 um2,
-137 um wide and 164 um tall. The first synthesis replaces this estimate.
+The first synthesis at TAPS 3, with its flip-flops swapped for scan
+flip-flops, gives 9,096 um2 of standard cells, and the taps and end caps add
+111 um2. Cells, taps and macros then come to 13,561 um2, so 54% starting
+utilization needs a core of 25,100 um2. At 1.2 tall by 1 wide this is
+
+.. math::
+
+   w = \sqrt{13{,}561 / (0.54 \times 1.2)} = 144.7 \ \mathrm{um}, \qquad h = 1.2\,w
+
+The flow rounds the width to the placement grid and the height to whole
+2.16 um rows:
+
+============  ===================  ==========
+outline       width x height (um)  area (um2)
+============  ===================  ==========
+core          144.45 x 172.80      24,961
+die           148.77 x 177.12      26,350
+============  ===================  ==========
+
+The core gives 54.3% starting utilization and a height-to-width ratio of
+1.196. The die adds a margin of 2.16 um (one row height) on every side, between
+the pins and the first row. The plan's first estimate of 7,800 um2 of cells
+and a 137 x 164 um core was low because the FFT and the packetizer came out
+larger than their estimates (``runs/taps_record.rst``).
 
 Data flows west to east. The three filter macros stand against the west edge
 with their pins facing east into the filter logic. The FFT fills the centre. The
