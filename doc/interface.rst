@@ -128,7 +128,8 @@ address     name                access  domain  reset      content
 ==========  ==================  ======  ======  =========  ================================
 
 An access to an unmapped address, a write to a read-only register, and a read of
-a write-only register end with ``reg_err`` and no effect. Writes to RW1C bits
+a write-only register end with ``reg_err`` and no effect. After power-up both
+sticky bits of RESET_STATUS read 1, because every domain starts in reset. Writes to RW1C bits
 clear the bits written as 1.
 
 Requests that meet

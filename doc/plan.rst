@@ -445,6 +445,11 @@ reset port, so that a reset of any length is seen.
   harmless to repeat. ``reg_err`` therefore always means that nothing changed.
 - RESET_STATUS keeps a sticky flag for each domain's reset.
 
+The cfg side decides whether the target is in reset in the cycle in which it
+forwards the request, two cfg cycles after ``reg_req`` rises. A target reset
+that begins in those two cycles therefore also ends the access at once with
+``reg_err`` and no effect.
+
 Resets
 ------
 
@@ -507,7 +512,11 @@ mode (``test_mode`` 0) it passes the functional clock. In test mode:
   gate has its test enable tied low.
 
 ``test_mode`` selects between the functional and the test clock through a
-glitch-free switch (``chn_clock_mux``). The cfg domain takes ``scan_clk`` in test
+glitch-free switch (``chn_clock_mux``). The switch changes its functional side
+only on a falling edge of the functional clock, and cuts the test clock at once
+by its select. So ``test_mode`` must change only while ``scan_clk`` is low and
+stays low for three functional cycles, and each functional clock must run for
+three cycles after ``test_mode`` changes. The cfg domain takes ``scan_clk`` in test
 mode. Clock gates elsewhere are ICG cells whose test enable is ``scan_en``.
 In capture mode the crossings between domains are not timed at speed, but every
 crossing keeps a ``set_max_delay`` bound in every mode.
