@@ -58,7 +58,16 @@ views, with a 10% derate on the macros, so they are estimates.
      - 9,381
    * - mutants_1
      - 26fd038
-     - sign-off mutants and coverage
+     - sign-off mutants and coverage: 25 of 30, 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mutants_2
+     - b982991
+     - sign-off mutants and coverage: 27 of 30, 19 of 20
      -
      -
      -

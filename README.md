@@ -12,7 +12,7 @@ macros, to be signed off in three modes (func, shift, capture).
 
 The design is placed, not yet routed, and it is not signed off. The figures
 below come from commit 67c0820 (run `place_main` in `runs/`) and the bench and
-mutant runs of commit 26fd038, unless a row names another run. Timing rests on
+mutant runs of commit b982991, unless a row names another run. Timing rests on
 the typical-only SRAM views, so every slack is an estimate.
 
 ## Targets
@@ -42,15 +42,15 @@ Closed:
 - The bit-exact reference model, the prototype filter and the buffer-pool
   analysis (`model/`), and the generated cases (`tests/cases/`).
 - The whole RTL at full size (`rtl/`), with TAPS 3 set by trial synthesis.
-- The self-checking bench (`tb/chn_tb.sv`, twelve runs, all passing) and line
-  and branch coverage above 90%.
+- The self-checking bench (`tb/chn_tb.sv`, twelve runs, all passing), line and
+  branch coverage of 99.7% and 99.5%, and mutants (27 of 30, and 19 of 20 in
+  control logic, run `mutants_2`).
 - Constraints for the three modes and the flow through placement, with placed
   timing within 5% of the period.
 - The controller simulation, the four-state reset check and the floorplan and
   scan rule check, each seen to fail on a planted fault.
 
 Open, each listed in `signoff/pending`:
-- Mutants: 25 of 30 caught in the first draw, one under the bar.
 - Scan chain stitching, clock trees, routing, GDS and the whole sign-off run.
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
