@@ -56,6 +56,15 @@ views, with a 10% derate on the macros, so they are estimates.
      - not routed
      - not routed
      - 9,381
+   * - place_clean
+     - b982991
+     - placement, from a clean clone
+     - -6.0 (func, capture) / +18.6
+     - -35.6
+     - -16.2 / -15.3
+     - not routed
+     - not routed
+     - 9,381
    * - mutants_1
      - 26fd038
      - sign-off mutants and coverage: 25 of 30, 17 of 20

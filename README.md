@@ -11,28 +11,28 @@ macros, to be signed off in three modes (func, shift, capture).
 <img src="runs/placed.png" width="240" alt="placed layout">
 
 The design is placed, not yet routed, and it is not signed off. The figures
-below come from commit 67c0820 (run `place_main` in `runs/`) and the bench and
-mutant runs of commit b982991, unless a row names another run. Timing rests on
+below come from a clean clone of commit b982991 (runs `place_clean` and
+`mutants_2` in `runs/`), unless a row names another run. Timing rests on
 the typical-only SRAM views, so every slack is an estimate.
 
 ## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| dsp_clk setup, SS, OCV, placed | 889 ps, WNS >= -44 ps before routing | -5.8 ps func, -14.5 ps capture | place_main | met for placement |
-| pkt_clk setup, SS, OCV, placed | 1000 ps, WNS >= -50 ps before routing | +28.0 ps func and capture | place_main | met for placement |
-| setup and hold, all modes, SS and FF, routed | no negative slack | hold at FF -16.3 ps before the clock tree and hold repair | place_main | open |
+| dsp_clk setup, SS, OCV, placed | 889 ps, WNS >= -44 ps before routing | -6.0 ps (TNS -35.6 ps) in func and capture | place_clean | met for placement |
+| pkt_clk setup, SS, OCV, placed | 1000 ps, WNS >= -50 ps before routing | +18.6 ps in func and capture | place_clean | met for placement |
+| setup and hold, all modes, SS and FF, routed | no negative slack | hold at FF -16.2 ps before the clock tree and hold repair | place_clean | open |
 | skew per domain | 80 ps | no clock tree yet | | open |
 | insertion delay, dsp_clk and pkt_clk | 350 ps | no clock tree yet | | open |
-| starting utilization | 54% | 54.3% | place_main | met |
-| outline | 1.2 tall by 1 wide | core 144.45 x 172.80 um (1.196) | place_main | met |
+| starting utilization | 54% | 54.3% | place_clean | met |
+| outline | 1.2 tall by 1 wide | core 144.45 x 172.80 um (1.196) | place_clean | met |
 | signal routing | M1 to M7 | set in the flow, not routed yet | | open |
-| SLVT share | at most 35% of cells | 2.6% after placement | place_main | met so far |
+| SLVT share | at most 35% of cells | 2.6% after placement | place_clean | met so far |
 | static IR drop | 3% per rail | not run | | open |
 | controller simulation | two pulses a trigger, none in shift, clean return | 242 scenarios pass | `make check-occ` | met |
 | capture-bus latency | exactly two register stages | bench run `capture` passes on RTL; netlist count not written yet | bench | open for the netlist |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
-| size | about 50,000 cells (ceiling 100,000) | 59,313 placed cells | place_main | over the plan, under the ceiling |
+| size | about 50,000 cells (ceiling 100,000) | 59,313 placed cells | place_clean | over the plan, under the ceiling |
 
 ## Status
 
