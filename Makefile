@@ -73,6 +73,51 @@ $(REPORTS)/3_place_timing.txt: $(BUILD)/timing.inputs
 	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/3_place_$$mode.log || exit 1; done
 	cat $(REPORTS)/3_place_*_summary.txt > $@
 
+# Scan chains stitched by placement
+.PHONY: scan cts route final
+scan: $(BUILD)/3_scan.odb
+
+$(BUILD)/scan.inputs: FORCE $(BUILD)/3_place.odb
+	$(call record,$(BUILD)/place.inputs flow/stitch_scan.tcl $(FLOW_LIB) $(SETUP))
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.inputs
+	$(OPENROAD) flow/stitch_scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+# Clock trees and timing repair
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/cts.inputs: FORCE $(BUILD)/3_scan.odb
+	$(call record,$(BUILD)/scan.inputs flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Global and detailed routing, antenna repair and fill
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/route.inputs: FORCE $(BUILD)/4_cts.odb
+	$(call record,$(BUILD)/cts.inputs flow/route.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.inputs
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Final database, DEF, netlist and GDS
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/final.inputs: FORCE $(BUILD)/5_route.odb
+	$(call record,$(BUILD)/route.inputs flow/final.tcl $(FLOW_LIB) $(SETUP))
+
+$(BUILD)/6_final.gds: $(BUILD)/final.inputs
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# Timing of the clock tree and routed stages in every mode
+.PHONY: timing-cts timing-route
+timing-cts: $(BUILD)/4_cts.odb
+	for mode in $(MODES); do STAGE=4_cts MODE=$$mode $(OPENROAD) flow/stage_timing.tcl 2>&1 | tee $(LOGS)/4_cts_$$mode.log || exit 1; done
+
+timing-route: $(BUILD)/5_route.odb
+	for mode in $(MODES); do STAGE=5_route MODE=$$mode $(OPENROAD) flow/stage_timing.tcl 2>&1 | tee $(LOGS)/5_route_$$mode.log || exit 1; done
+
 # Own checks: clock controller simulation, four-state reset check, floorplan and scan rules
 .PHONY: check-occ check-reset check-floorplan check-model
 check-occ:

@@ -1,0 +1,30 @@
+# Final views
+set start [clock seconds]
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/views.tcl
+load_stage $build_dir/5_route.odb slow
+
+# Write the database, DEF and netlist
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Give KLayout the platform's technology with absolute LEF paths. It reads relative ones from the DEF's
+# folder, and loses the signal vias with only a warning where they are missing.
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $handle]
+close $handle
+set lef_files [lmap lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { string cat <lef-files> [file normalize $lef] </lef-files> }]
+regsub {<lef-files>.*?</lef-files>} $technology [join $lef_files ""] technology
+set handle [open $build_dir/6_final.lyt w]
+puts -nonewline $handle $technology
+close $handle
+
+# Stream out with the platform's layer map, the standard cells as instances of their GDS. The SRAM
+# macros have abstract views only, so their cells stay empty.
+set cell_gds [lmap vt $vt_flavors { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$design_name -rd in_def=$build_dir/6_final.def -rd in_files=[join $cell_gds " "] \
+  -rd seal_file= -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/6_final.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+report_stage_time final $start

@@ -1,0 +1,60 @@
+# Routing
+set start [clock seconds]
+source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/views.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/clock_report.tcl
+load_stage $build_dir/4_cts.odb {slow fast}
+
+# Constrain the functional mode on the built trees
+set ::clock_tree_built 1
+read_sdc_strict $mode_sdc(func)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally, stopping on overflow with the congestion report
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion $report_dir/5_1_grt_congestion.rpt
+file delete $congestion
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+  error "global routing overflows, congestion in $congestion: $message"
+}
+report_stage_time "global route" $start
+
+# Repair antennas with jumpers, since the kit has no diode cell
+if {[catch {repair_antennas -iterations 5 -ratio_margin 20} message]} {
+  puts "antenna repair skipped: $message"
+}
+check_placement -verbose
+
+# Time the globally routed design
+estimate_parasitics -global_routing
+write_timing_summary $report_dir/5_1_grt_func_summary.txt "mode func, globally routed" \
+  {max slow setup min slow hold min fast hold}
+report_clock_trees $report_dir/5_1_grt_clocks.txt
+write_db $build_dir/5_1_grt.odb
+write_guides $build_dir/5_1_grt.guide
+
+# Route in detail on the signal and clock layers set above, M2 to M7
+set_thread_count $thread_count
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
+report_stage_time "detailed route" $start
+
+# Check antennas on the routed wires
+check_antennas -verbose
+
+# Fill the empty sites
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# Time the routed design from extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_summary $report_dir/5_route_func_summary.txt "mode func, routed, extracted parasitics" \
+  {max slow setup min slow hold min fast hold}
+report_clock_trees $report_dir/5_route_clocks.txt
+report_cell_summary $report_dir/5_route_cells.txt
+write_db $build_dir/5_route.odb
+save_layout_image $report_dir/5_route.png
+report_stage_time route $start

@@ -1,0 +1,232 @@
+# Whittling-CHN clock trees
+
+# Buffer the trees with SLVT cells, which keep the insertion delay from the ports under 350 ps
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+
+# Find the leaf net of a tree nearest a point, walking down through the tree's buffers from its root net
+proc nearest_leaf_net {root x y} {
+  set best $root
+  set best_distance -1
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        set drives_register 1
+      }
+    }
+    set driver [net_driver $net]
+    if {!$drives_register || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Find the instance pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# List the gates of a domain's clock switch and select, walking back from its root net through a number of levels
+proc clock_path_cells {root levels} {
+  set found {}
+  set nets [list $root]
+  for {set level 0} {$level < $levels} {incr level} {
+    set inputs {}
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        continue
+      }
+      lappend found $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+    }
+    set nets $inputs
+  }
+  return [lsort -unique $found]
+}
+
+# Move a cell on a clock path to SLVT at a stronger drive
+proc speed_up {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(AND2|OR2)x\d+_ASAP7_75t_\w+$} $name -> function]} {
+    set faster ${function}x6_ASAP7_75t_SL
+  } elseif {[regexp {^AND3x\d+_ASAP7_75t_\w+$} $name]} {
+    set faster AND3x4_ASAP7_75t_SL
+  } elseif {[regexp {^(AO22|ICG)x\d+_ASAP7_75t_\w+$} $name -> function]} {
+    set faster ${function}x2_ASAP7_75t_SL
+  } else {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  return 1
+}
+
+# Speed up the controllers' clock selects and switches, three cells back from each domain's root net, and every clock gate
+set block [ord::get_db_block]
+set sped 0
+foreach root {dsp_domain_clk pkt_domain_clk cfg_domain_clk} {
+  foreach inst [clock_path_cells [$block findNet $root] 3] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      incr sped [speed_up $inst]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr sped [speed_up $inst]
+  }
+}
+puts "clock: $sped cells on clock paths moved to SLVT"
+
+# Place each controller next to its clock port, with the gates of its clock switch and the inverters and buffers that feed it alone.
+# Global placement pulls them towards the scan ports on the north edge, over 100 um from the dsp_clk and pkt_clk ports.
+set core [$block getCoreArea]
+set clock_roots {dsp_clk dsp_domain_clk pkt_clk pkt_domain_clk cfg_clk cfg_domain_clk}
+set margin [ord::microns_to_dbu 1.0]
+foreach {port prefix} {dsp_clk u_dsp_occ pkt_clk u_pkt_occ cfg_clk u_cfg_clock_mux} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - 4 * $margin, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $margin, min([$core yMax] - 4 * $margin, ([$box yMin] + [$box yMax]) / 2))}]
+  set cells [lmap iterm [[$block findNet $port] getITerms] { $iterm getInst }]
+  lappend cells {*}[clock_path_cells [$block findNet [dict get $clock_roots $port]] 3]
+  foreach inst [$block getInsts] {
+    if {[string first $prefix. [$inst getName]] == 0} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 3} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+        lappend cells [$driver getInst]
+      }
+    }
+  }
+  foreach inst [lsort -unique $cells] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock: [llength [lsort -unique $cells]] cells of $prefix placed at the $port port"
+}
+detailed_placement
+
+# Take the SRAM clock pins off their nets. The tree builder would put them on a macro tree of their own,
+# which clocked them up to 150 ps ahead of their registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off their nets"
+
+
+# Build the trees from the controllers and the cfg clock switch
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+repair_clock_nets
+
+# Remove the delay buffers that the tree builder puts ahead of the controllers' own flops. It balances
+# them against their whole domain, which clocks them 550 ps after their own clock switch.
+set delay_buffers [lmap inst [$block getInsts] { expr {[regexp {^delaybuf_\d+_(dsp|pkt|cfg|scan)_clk$} [$inst getName]] ? $inst : [continue]} }]
+foreach inst $delay_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+puts "clock: [llength $delay_buffers] delay buffers removed from the controllers' own flops"
+
+# Hang each SRAM clock pin on the nearest leaf net of its own tree
+foreach item $macro_clock_pins {
+  lassign $item iterm root
+  lassign [$iterm getAvgXY] found x y
+  set leaf [nearest_leaf_net $root $x $y]
+  $iterm connect $leaf
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# Tell whether a net is driven from a port through buffers alone
+proc driven_from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Delay scan_clk into the cfg clock switch. In shift, the cfg domain's small tree near the scan_clk port clocks
+# it about 135 ps (SS) ahead of the dsp and pkt domains, whose controllers take scan_clk from the far edges, and
+# that fails hold on every register bridge path. Six SLVT buffers of about 22 ps each take up the difference.
+set cfg_scan_delay_buffers 6
+foreach inst [clock_path_cells [$block findNet cfg_domain_clk] 3] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [driven_from_port [$iterm getNet] scan_clk]} {
+      set scan_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+for {set i 0} {$i < $cfg_scan_delay_buffers} {incr i} {
+  insert_buffer -load_pins [get_pins $scan_pin] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name cfg_scan_delay_$i -net_name cfg_scan_delay_$i
+}
+puts "clock: $cfg_scan_delay_buffers buffers ahead of $scan_pin"
