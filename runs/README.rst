@@ -65,6 +65,15 @@ views, with a 10% derate on the macros, so they are estimates.
      - not routed
      - not routed
      - 9,381
+   * - cts_1
+     - 1f77f8b
+     - clock tree and repair; global route; detailed route stopped
+     - func met but 33 scan-port paths (-3.7 ns)
+     -
+     - shift -31.7 at FF, capture -2.6, func +9.7
+     - 0
+     - 969 after 3 iterations, stopped
+     - 10,436
    * - mutants_1
      - 26fd038
      - sign-off mutants and coverage: 25 of 30, 17 of 20
@@ -92,6 +101,9 @@ Records
 
 ``place_record.rst``
    The first placements, the paths that repair closed, and what is left.
+
+``cts_record.rst``
+   Scan chains, clock trees, and the first routing attempt.
 
 ``bench_record.rst``
    The bench's first full run on the RTL, the FIFO fault it found, and the

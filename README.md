@@ -8,9 +8,10 @@ one VITA-49 stream per carrier on a 64-bit AXI4-Stream link at 1 GHz. It is one
 flat block, `whittling_chn`, in ASAP7, with about 59,000 cells and 10 SRAM
 macros, to be signed off in three modes (func, shift, capture).
 
-<img src="runs/placed.png" width="240" alt="placed layout">
+<img src="runs/cts.png" width="240" alt="layout after the clock tree">
 
-The design is placed, not yet routed, and it is not signed off. The figures
+The design has its scan chains and clock trees, is not yet routed, and is not
+signed off. The figures
 below come from a clean clone of commit b982991 (runs `place_clean` and
 `mutants_2` in `runs/`), unless a row names another run. Timing rests on
 the typical-only SRAM views, so every slack is an estimate.
@@ -22,8 +23,8 @@ the typical-only SRAM views, so every slack is an estimate.
 | dsp_clk setup, SS, OCV, placed | 889 ps, WNS >= -44 ps before routing | -6.0 ps (TNS -35.6 ps) in func and capture | place_clean | met for placement |
 | pkt_clk setup, SS, OCV, placed | 1000 ps, WNS >= -50 ps before routing | +18.6 ps in func and capture | place_clean | met for placement |
 | setup and hold, all modes, SS and FF, routed | no negative slack | hold at FF -16.2 ps before the clock tree and hold repair | place_clean | open |
-| skew per domain | 80 ps | no clock tree yet | | open |
-| insertion delay, dsp_clk and pkt_clk | 350 ps | no clock tree yet | | open |
+| skew per domain | 80 ps | dsp 104 ps, pkt 80 ps, cfg 2 ps at SS (76, 71, 2 at FF) | cts_1 (1f77f8b) | open for dsp |
+| insertion delay, dsp_clk and pkt_clk | 350 ps | at most 339 ps (dsp) and 350 ps (pkt) at SS | cts_1 (1f77f8b) | met, no margin on pkt |
 | starting utilization | 54% | 54.3% | place_clean | met |
 | outline | 1.2 tall by 1 wide | core 144.45 x 172.80 um (1.196) | place_clean | met |
 | signal routing | M1 to M7 | set in the flow, not routed yet | | open |
@@ -32,7 +33,7 @@ the typical-only SRAM views, so every slack is an estimate.
 | controller simulation | two pulses a trigger, none in shift, clean return | 242 scenarios pass | `make check-occ` | met |
 | capture-bus latency | exactly two register stages | bench run `capture` passes on RTL; netlist count not written yet | bench | open for the netlist |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
-| size | about 50,000 cells (ceiling 100,000) | 59,313 placed cells | place_clean | over the plan, under the ceiling |
+| size | about 50,000 cells (ceiling 100,000) | 59,313 placed, 70,248 after the tree and hold repair | place_clean, cts_1 | over the plan, under the ceiling |
 
 ## Status
 
@@ -47,11 +48,18 @@ Closed:
   control logic, run `mutants_2`).
 - Constraints for the three modes and the flow through placement, with placed
   timing within 5% of the period.
+- Scan chains (16 of 757 to 758 flops, stitched by location) and clock trees
+  rooted at the controllers.
 - The controller simulation, the four-state reset check and the floorplan and
   scan rule check, each seen to fail on a planted fault.
 
 Open, each listed in `signoff/pending`:
-- Scan chain stitching, clock trees, routing, GDS and the whole sign-off run.
+- Routing: global routing has no overflow, and detailed routing was stopped with
+  969 violations left after three iterations (run `cts_1`).
+- dsp_clk skew of 104 ps against 80, shift hold of -31.7 ps at FF, and a
+  reasoned exception for the scan-port paths in func and capture.
+- GDS, the whole sign-off run, the scan shift simulation, the capture-bus
+  register count on the final netlist, and the IR drop.
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Documents
