@@ -96,14 +96,18 @@ assertion, script or run that covers the case.
      - medium
      - SLVT cells in the controllers and tree, and capture bands within the
        west 100 um.
-     - Insertion and skew script after the clock tree (not yet built).
+     - ``flow/clock_report.tcl`` after the clock tree, at SS and FF (run
+       ``cts_1``: at most 339 ps for dsp_clk and 350 ps for pkt_clk). Not yet
+       run on a routed database.
    * - R10
      - Port registers are held to 44 ps of the mean arrival while the tree is
        planned for 80 ps of skew.
      - medium
      - Port registers within 40 ps of the mean at both corners, and each
        capture band on its own branch.
-     - Sign-off's clocks check and the skew script (not yet run).
+     - Sign-off's clocks check (not yet run, no routed database) and
+       ``flow/clock_report.tcl`` (run ``cts_1``: port-register spread not yet
+       reported).
    * - S1
      - After a dsp reset alone, the next PPS loads the old SECONDS value, which
        the cfg domain still holds, and sets time valid with a wrong second.
