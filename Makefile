@@ -216,14 +216,17 @@ check-views:
 	if [ -n "$$failed" ]; then echo "views: read-back FAIL:$$failed"; exit 1; fi; \
 	echo "views: read-back PASS, logs in $(VIEW_CHECKS)"
 
-# Sign-off: the whole build and its views, then the sign-off command and every own check. Each runs even
-# after another fails, and the target fails at the end unless the command says SIGNOFF PASS and every check passes.
+# Sign-off: the whole build, then the sign-off command with the views written beside it (the command reads
+# the final database, not the views), then every own check. Each runs even after another fails, and the
+# target fails at the end unless the command says SIGNOFF PASS and every check passes.
 .PHONY: signoff
 OWN_CHECKS := check-occ check-reset check-floorplan check-scan check-capture check-vt check-clocks check-views
 
-signoff: final views
+signoff: final
 	failed=; \
+	$(MAKE) --no-print-directory views > $(LOGS)/views.log 2>&1 & views_job=$$!; \
 	{ signoff run signoff/$(BLOCK).toml --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log && tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS'; } || failed="$$failed signoff"; \
+	wait $$views_job || { tail -n 20 $(LOGS)/views.log; failed="$$failed views"; }; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 	@echo "sign-off passed: signoff run and $(words $(OWN_CHECKS)) own checks"

@@ -16,10 +16,10 @@ read_sdc_strict $mode_sdc(func)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route in detail on the signal and clock layers set above, M2 to M7, on 12 threads, which leaves the
-# machine's other cores to the bench and view runs beside it
+# Route in detail on the signal and clock layers set above, M2 to M7, on 14 threads. Nothing else of the
+# build runs beside this stage, and the 15th core is left to the machine.
 if {!$resume} {
-  set_thread_count 12
+  set_thread_count 14
   detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
   report_stage_time "detailed route" $start
   write_db $build_dir/5_2_droute.odb
