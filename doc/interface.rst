@@ -88,44 +88,44 @@ Register map
 Addresses are word addresses. The space of each domain answers only while that
 domain is out of reset.
 
-==========  ==================  ======  ======  =========  ================================
-address     name                access  domain  reset      content
-==========  ==================  ======  ======  =========  ================================
-0x0000      ID                  RO      cfg     0x43484E01 block identifier
-0x0001      CTRL                RW      cfg     0          [0] ENABLE, [1] COEF_SET,
-                                                           [2] MAP_SET
-0x0002      RESET_STATUS        RW1C    cfg     0          [0] DSP_RESET_SEEN,
-                                                           [1] PKT_RESET_SEEN (sticky);
-                                                           [8] DSP_IN_RESET,
-                                                           [9] PKT_IN_RESET (live, RO)
-0x0003      SCRATCH             RW      cfg     0          free for software
-0x1000      DSP_STATUS          RO      dsp                [0] COEF_SET_ACTIVE,
-                                                           [1] COEF_SWAP_PENDING,
-                                                           [2] MAP_SET_ACTIVE,
-                                                           [3] MAP_SWAP_PENDING,
-                                                           [4] TIME_VALID,
-                                                           [5] SECONDS_LOAD_PENDING,
-                                                           [6] FIFO_OVERFLOW (sticky),
-                                                           [7] ENABLED (as seen by dsp)
-0x1001      SCALE               RW      dsp     8          [3:0] right shift of FFT output
-0x1002      SECONDS             RW      dsp     0          write: seconds for the next PPS;
-                                                           read: current seconds
-0x1003      FRACTION            RO      dsp     0          [30:0] current fraction
-0x1004      RESTARTS            RO      dsp     0          [15:0] misplaced syncs
-0x1005      STAGE               RW      dsp     0          low half of the next memory word
-0x1100-     COEF                WO      dsp                coefficient word 64 s + branch
-0x117F                                                     = {reg_wdata, STAGE}
-0x1200-     MAP                 WO      dsp                map word 64 s + bin
-0x127F                                                     = {reg_wdata, STAGE}
-0x2000      PKT_STATUS          RO      pkt                [5:0] buffers in use,
-                                                           [13:8] peak buffers in use
-0x2001      STREAM_BASE         RW      pkt     0          [27:0] stream ID bits 31:4
-0x2002      PACKETS_SENT        RO      pkt     0          packets sent (wraps)
-0x2003      SAMPLES_DROPPED     RO      pkt     0          samples dropped (wraps)
-0x2004      PARTIAL_DISCARDS    RO      pkt     0          partial packets discarded
-0x2005      WORDS_DISCARDED     RO      pkt     0          FIFO words read before a
-                                                           descriptor
-==========  ==================  ======  ======  =========  ================================
+==========  ==================  ======  ======  ==========  ================================
+address     name                access  domain  reset       content
+==========  ==================  ======  ======  ==========  ================================
+0x0000      ID                  RO      cfg     0x43484E01  block identifier
+0x0001      CTRL                RW      cfg     0           [0] ENABLE, [1] COEF_SET,
+                                                            [2] MAP_SET
+0x0002      RESET_STATUS        RW1C    cfg     0           [0] DSP_RESET_SEEN,
+                                                            [1] PKT_RESET_SEEN (sticky);
+                                                            [8] DSP_IN_RESET,
+                                                            [9] PKT_IN_RESET (live, RO)
+0x0003      SCRATCH             RW      cfg     0           free for software
+0x1000      DSP_STATUS          RO      dsp                 [0] COEF_SET_ACTIVE,
+                                                            [1] COEF_SWAP_PENDING,
+                                                            [2] MAP_SET_ACTIVE,
+                                                            [3] MAP_SWAP_PENDING,
+                                                            [4] TIME_VALID,
+                                                            [5] SECONDS_LOAD_PENDING,
+                                                            [6] FIFO_OVERFLOW (sticky),
+                                                            [7] ENABLED (as seen by dsp)
+0x1001      SCALE               RW      dsp     8           [3:0] right shift of FFT output
+0x1002      SECONDS             RW      dsp     0           write: seconds for the next PPS;
+                                                            read: current seconds
+0x1003      FRACTION            RO      dsp     0           [30:0] current fraction
+0x1004      RESTARTS            RO      dsp     0           [15:0] misplaced syncs
+0x1005      STAGE               RW      dsp     0           low half of the next memory word
+0x1100-     COEF                WO      dsp                 coefficient word 64 s + branch
+0x117F                                                      = {reg_wdata, STAGE}
+0x1200-     MAP                 WO      dsp                 map word 64 s + bin
+0x127F                                                      = {reg_wdata, STAGE}
+0x2000      PKT_STATUS          RO      pkt                 [5:0] buffers in use,
+                                                            [13:8] peak buffers in use
+0x2001      STREAM_BASE         RW      pkt     0           [27:0] stream ID bits 31:4
+0x2002      PACKETS_SENT        RO      pkt     0           packets sent (wraps)
+0x2003      SAMPLES_DROPPED     RO      pkt     0           samples dropped (wraps)
+0x2004      PARTIAL_DISCARDS    RO      pkt     0           partial packets discarded
+0x2005      WORDS_DISCARDED     RO      pkt     0           FIFO words read before a
+                                                            descriptor
+==========  ==================  ======  ======  ==========  ================================
 
 An access to an unmapped address, a write to a read-only register, and a read of
 a write-only register end with ``reg_err`` and no effect. After power-up both

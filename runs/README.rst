@@ -144,7 +144,7 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0
      - +1.7 (shift, FF)
      - 0
-     - every group passes but clocks (tree/*, open)
+     - every group passes but clocks (``tree/*``, open)
      - 10,492
    * - tree_trial
      - 94db145 (before)

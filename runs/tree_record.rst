@@ -1,5 +1,5 @@
 Balanced clock trees, repair in every mode, and repair at global route
-=====================================================================
+======================================================================
 
 Run ``cts_2`` rebuilt the block from synthesis with the scripts of commit
 c4e92cd on 8 threads, and run ``route_2`` added repair at global route (commit
