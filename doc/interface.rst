@@ -157,6 +157,9 @@ pkt reset                                packets in flight are lost; the first p
                                          it starts at a frame boundary
 dsp reset                                partial packets are discarded; complete packets
                                          already in the pool are still sent
+dsp reset while pkt_clk is stopped       every frame is skipped, and FIFO_OVERFLOW stays 0,
+                                         until pkt_clk runs again and the FIFO handshake
+                                         ends
 =======================================  ===================================================
 
 Register writes to the same cfg register take effect in their order. The order
