@@ -8,10 +8,13 @@
 #    case analysis is lifted for one repair_design on the extracted wires.
 # 2. Clock slew: each clock leaf driver whose sinks see over 55 ps at TT (sign-off's limit is 60 ps) moves
 #    to the next larger SLVT clock buffer.
+# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing took it under 5 ps, which
+#    covers the difference between this extraction and sign-off's.
 set start [clock seconds]
 source flow/$::env(BLOCK)/setup.tcl
 
-set eco_thread_count 12
+set eco_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
+set eco_hold_margin_ps 5
 set clock_slew_target_ps 55
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
@@ -24,7 +27,19 @@ set slew_list $report_dir/5_3_eco_clock_slew.txt
 exec env IN=$build_dir/5_route.odb SPEF=$build_dir/5_route.spef OUT=$slew_list LIMIT_PS=$clock_slew_target_ps \
   openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
 
-load_stage $build_dir/5_route.odb {slow fast}
+# 3. Repair hold in shift and capture, a session each, since a mode's constraints can't be replaced
+set eco_input $build_dir/5_route.odb
+foreach mode {shift capture} {
+  set output $build_dir/5_3_eco_$mode.odb
+  file delete $output
+  exec env MODE=$mode IN=$eco_input OUT=$output SPEF=$build_dir/5_route.spef MARGIN_PS=$eco_hold_margin_ps \
+    openroad -no_init -no_splash -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
+  if {[file exists $output]} {
+    set eco_input $output
+  }
+}
+
+load_stage $eco_input {slow fast}
 set block [ord::get_db_block]
 
 # Constrain the functional mode on the routed trees, with the routed stage's extracted wires. Extraction
@@ -39,11 +54,14 @@ read_spef $build_dir/5_route.spef
 write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, routed, before the ECO" \
   {max slow setup min slow hold min fast hold}
 
-# Remember each instance and its master, to find new and resized cells afterwards
+# Remember each routed instance and its master, to find new and resized cells afterwards
 array set master_before {}
-foreach inst [$block getInsts] {
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $build_dir/5_route.odb
+foreach inst [[[$routed_db getChip] getBlock] getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+odb::dbDatabase_destroy $routed_db
 
 # Free the sites, and route the changed nets incrementally
 remove_fillers
@@ -75,6 +93,13 @@ foreach line [split [string trim [read $handle]] \n] {
   puts "eco: $name from $master to [dict get $larger $master] ($slew ps at TT)"
 }
 close $handle
+
+# 3. Repair hold in the functional mode, after the other modes' sessions above
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: func mode, worst hold %.1f ps before repair" $worst]
+if {$worst < $eco_hold_margin_ps} {
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+}
 
 # Legalize: only new and resized cells move, the others stay locked
 set locked {}
@@ -112,10 +137,18 @@ foreach inst [$block getInsts] {
   }
 }
 set touched_nets [lsort -unique $touched_nets]
+
+# Reconnect a pin of each touched net, so that global routing also takes the nets that the hold sessions
+# changed before it started
 foreach net $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 puts "eco: $added cells added, $resized resized, [llength $touched_nets] nets to reroute"
