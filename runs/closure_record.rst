@@ -247,3 +247,33 @@ port spread dsp             21.7 ps          21.1 ps
 port spread pkt             35.1 ps          33.3 ps
 port spread scan_clk        39.4 ps          35.3 ps
 ==========================  ===============  ===============
+
+Routed hold repair in the ECO
+-----------------------------
+
+The ECO had no hold step, so a hold miss that routing leaves, as in
+``rebuild_1``, could only be fixed by a new rebuild. ``make eco`` now repairs
+hold in shift and capture, each in a session of its own (``flow/eco_hold.tcl``),
+since a mode's constraints can't replace another's input delays with a
+reference pin in one session, and then in func inside the ECO's own session.
+Each repairs every endpoint under 5 ps at either corner on the routed stage's
+extracted wires. The new cells are legalized with every other cell locked, and
+their nets are routed again.
+
+The step was run on a copy of ``rebuild_1``'s routed database at commit
+5265a8c, on two threads beside ``rebuild_2``'s detailed routing::
+
+   eco hold: shift mode, worst hold -13.5 ps before repair
+   [INFO RSZ-0046] Found 14 endpoints with hold violations.
+   eco hold: shift mode, worst hold 5.3 ps after repair, before legalization
+   eco hold: capture mode needs no repair
+   eco: func mode, worst hold 5.3 ps before repair
+   eco: 15 cells added, 0 resized, 30 nets to reroute
+
+The stage's extraction reads the scan input's path 8.5 ps worse than sign-off
+did (-13.5 against -5.0 ps). Legalization moved the 15 buffers by at most
+2.9 um, and global routing took the 30 nets. Detailed routing was stopped in
+its first iteration, because its 12 GB beside the main run's router left the
+machine 4 GB of memory, so the routed result and its sign-off were not seen.
+The router passes over the whole die even for 30 nets: pin access alone took
+32 minutes on two threads.
