@@ -176,3 +176,131 @@ Three survivors remain:
 Gate-level simulation was not run with the new bench. The cfg switch's latency
 is specified but not simulated. The bench checks only the dsp
 switch, and the controller simulation checks the dsp and pkt controllers.
+
+Fourth mutant run: tests for the three survivors
+------------------------------------------------
+
+Bank 1's macro on the inverted clock (``chn_ram_256x64.sv:11``) is now caught
+by the macro's own model. ``macros/fakeram_256x64.v`` reports an enabled rising
+edge whose inputs moved in the low phase before it. In a zero-delay simulation a
+register on the macro's clock moves its output in the time step of the rising
+edge, so a move in the low phase was launched by a falling edge or by another
+clock. On the inverted clock the bank's registers move the macro inputs at the
+macro's falling edge, and the first access to bank 1 stops the run. Verilator
+prints the ``$error`` and stops there, because its error limit is 1, so the run
+never prints BENCH PASS. Icarus prints an ``ERROR:`` line and goes on, and the
+four-state reset simulation counts that line as a failed assertion. Values set
+at time 0 are not counted as moves, since that is when a simulator fills a
+random or all-ones start. The first version waited on the inputs in an
+``always`` block, which Verilator runs only when a signal read in its body
+changes. It never saw a move and passed on the mutant, so the model now waits
+on the inputs in a process.
+
+``w_wait`` stuck at 0 (``chn_cdc_fifo.sv:102``) loses the handshake of a dsp
+reset that begins and ends while the acknowledge of the previous handshake
+still stands. With both clocks running, that acknowledge falls about six cycles
+after the previous reset, and the merge writes nothing for hundreds of cycles
+after a dsp reset, so both pointers are still zero and nothing differs at the
+ports. The acknowledge stands longer only while pkt_clk is stopped, because the
+read side drops it only after it has seen the flag fall. The bridge run now ends
+with that case. Once the link is quiet, the bench holds dsp_rst_n low, stops
+pkt_clk 12 dsp cycles later, releases the reset 12 cycles after that, and pulses
+it again for 2 cycles, 3 cycles later. It then replays the stimulus. The second
+reset's hold has to wait for pkt_clk, so every frame is skipped, and after 2000
+cycles DSP_STATUS must show ENABLED with FIFO_OVERFLOW clear. With the mutant the
+hold falls at the end of the reset, the merge fills the FIFO that nothing reads,
+and DSP_STATUS reads 0xC5. After pkt_clk runs again the run checks that packets
+arrive (32 in the run), that FIFO_OVERFLOW is still clear and that
+WORDS_DISCARDED is 0. ``interface.rst`` gives this outcome among the requests
+that meet. The contents of the packets after the resets are not compared.
+
+``!restart`` removed from the filter's output valid (``chn_pfb.sv:337``) is
+proved equivalent at the reorder buffer for ``scan_en`` low.
+``tests/formal/fft_restart.sby`` drives two copies of ``chn_fft``, one with
+``valid & !restart`` and one with ``valid``, from registered free inputs, each
+followed by ``chn_reorder``. Besides equal outputs it asserts the invariants
+that make the proof inductive: equal valid and filled bits, equal delay lines,
+equal input position and frame tag once ``running`` is set, and every pipeline
+register equal whenever its valid bit is set. The twiddle multipliers' Booth
+rows and compressor trees are cut to free values that are equal whenever their
+operands are equal, which only adds behaviour. Without the cut the induction
+step was stopped after 10 minutes. With it, k-induction at depth 6 (three clock
+cycles, with multiclock for the line clock gates) passed from zeros in 207 s.
+The cover task shows that the input position and the frame tag do differ
+between the copies. Run it from ``tests/formal`` with ``sby -f
+fft_restart.sby -d DIR prove``. Nothing but ``u_fft`` reads ``pfb_valid``, and
+the reorder buffer reads the FFT's position, data and tag only with its valid
+(read from the RTL). Sign-off still counts the mutant as a survivor, because its
+own proof is still undecided.
+
+The bench passed with ``signoff run signoff/whittling_chn.toml -j 2 --only
+design,bench`` on a0a6cdb in 247 s, with ``FIGURE samples_per_kcycle 1000``. The
+bridge run now takes 1.2 s of the 7.6 s that the twelve runs take together. The
+mutant run was ``signoff run signoff/whittling_chn.toml -j 2 --only
+mutants,coverage`` on the same commit::
+
+   PASS  coverage     3 of 3 items passed, 937 s
+   PASS  mutants      2 of 2 items passed, 1566 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 6 (all): rtl/chn_pfb.sv:337: '!restart' stuck at 1, in the logic of u_pfb.pfb_valid
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+
+=========================  ===========  ===========  ==========
+item                       7a08866      a0a6cdb      bar
+=========================  ===========  ===========  ==========
+coverage, lines            99.84%       99.84%       90%
+coverage, branches         99.65%       99.65%       90%
+mutants, all               28 of 30     29 of 30     26
+mutants, control           19 of 20     20 of 20     14
+=========================  ===========  ===========  ==========
+
+Each new check was run on a bad input:
+
+===========================  ==========================================  ================================
+check                        bad input                                   result
+===========================  ==========================================  ================================
+macro input phase            mutant 27, in the mutant run                workload fails at 8868 ns, at
+                                                                         the first access to bank 1
+macro input phase            mutant 27 on the third run's mutant         workload, reset_pkt and bridge
+                             netlist (scratch build), from zeros and     fail, capture passes because it
+                             from all ones                               sends no packets
+dsp resets with pkt_clk      mutant 103, in the mutant run and on the    bridge fails at 35624.7 ns,
+stopped                      scratch build from zeros and all ones       DSP_STATUS reads 0xC5
+FFT restart proof            the mutant copy with its restart tied low   bounded check fails at step 3
+                             (scratch miter)
+===========================  ==========================================  ================================
+
+On the design, the twelve runs passed from zeros, from all ones and from the
+random starts of seeds 101 to 112 in a scratch build, the reset simulation
+(``tests/reset/run.sh``, Icarus) passed 280 checks with the new model, and the
+proof passed. Gate-level simulation ran with the new model and bench on the
+netlists of the last routed run (``signoff run signoff/whittling_chn.toml -j 2
+--only gatesim`` in a scratch clone): ``PASS gatesim 24 of 24 items passed,
+1330 s``, on the synthesized and the final netlist, from three random starts and
+from all ones, and the input-phase check reported nothing. Some of the lines
+that they printed::
+
+   [8868.0 ns] %Error: fakeram_256x64.v:43: Assertion failed in chn_tb.dut.u_packetizer.g_bank[1].u_bank.u_ram.u_macro: chn_tb.dut.u_packetizer.g_bank[1].u_bank.u_ram.u_macro: inputs moved at 8867.8 ns, in the low phase before the enabled clock edge at 8868.3 ns
+   [tb] ERROR at 35624.7 ns: DSP_STATUS (FIFO_OVERFLOW, ENABLED) with pkt_clk stopped: 0x1000 reads 0x000000c5, expected 0x00000080 under mask 0x000000c0
+   [tb] two dsp resets with pkt_clk stopped, the second at cycle 38032
+   [tb] 32 packets after pkt_clk ran again
+   SBY  7:13:44 [fft_restart_cover] summary:   reached cover statement fft_restart_miter._witness_.check_2785 at fft_restart_miter.sv:150.5-150.54 step 3
+   SBY  7:14:01 [fft_restart_bad] summary:   failed assertion fft_restart_miter._witness_.check_2791 at fft_restart_bad.sv:156.5-156.61 step 3
+   SBY  7:16:43 [fft_restart_prove] summary: successful proof by k-induction.
+
+One survivor remains in sign-off's count, ``chn_pfb.sv:337``, which the proof
+above shows equivalent for ``scan_en`` low. What the new checks leave out:
+
+- The input-phase check assumes that every macro input settles while the clock
+  is high. That holds in a zero-delay simulation, and no simulation with delays
+  is run.
+- The register file models (``fakeregfile_64x64``, ``fakeregfile_128x64``) have
+  no such check, so a mutant that inverts one of their clocks would survive in
+  the same way. None was drawn.
+- The proof does not cover ``scan_en`` high, under which the delay lines shift in
+  every cycle. That nothing but ``u_fft`` reads ``pfb_valid`` is read from the
+  RTL, not proved.
+- The pkt_clk stop is a port condition that no earlier run applied. Only its
+  effect on FIFO_OVERFLOW, on WORDS_DISCARDED and on the packet count is
+  checked, and lines 366 and 367 of ``chn_merge.sv`` (FIFO_OVERFLOW set) are
+  still reached by no run on the design.
