@@ -99,8 +99,12 @@ Closed:
   simulation, capture-bus register count, SLVT share, clock targets and the
   read-back of the hand-off views.
 - The bench from a random start as well as from zeros, the test_mode switch
-  latency specified and checked, and the third mutant run, 28 of 30
-  (`runs/bench_record.rst`).
+  latency specified and checked, and the fourth mutant run, 29 of 30 and 20 of
+  20 on control (`runs/bench_record.rst`): the macro model reports a bank
+  input that moves in the clock's low phase, the bridge run pulses two dsp
+  resets with pkt_clk stopped, and the filter restart mutant is proved
+  equivalent at the reorder buffer with `scan_en` low
+  (`tests/formal/fft_restart.sby`).
 - Hand-off views (`make views`: GDS, LEF, netlist, Liberty and SDC per mode and
   corner, SPEF per corner, pin order, checksums) read back in OpenROAD, OpenSTA
   and KLayout (`make check-views`), the test guide (`doc/test.rst`) and the
@@ -118,10 +122,15 @@ Open:
 - Release 1.0 (issue 10) waits for a signed-off rebuild.
 
 Known weaknesses:
-- Two mutants survive and one is undecided: bank 1's macro on the inverted
-  clock (caught by the four-state reset check, not by the bench), the FIFO's
-  `w_wait` stuck at 0, and `!restart` in the filter's output valid, whose
-  equivalence proof did not finish (`runs/bench_record.rst`).
+- One mutant survives in sign-off's count, `!restart` in the filter's output
+  valid. The project's own proof shows it equivalent with `scan_en` low, not
+  with `scan_en` high. The register-file models have no input-phase check like
+  the payload macro's (`runs/bench_record.rst`).
+- The routed-database ECO now repairs hold in every mode (`flow/eco_hold.tcl`,
+  commit 5265a8c). On a copy of `rebuild_1`'s routed database it added 15
+  buffers for 14 shift endpoints, but its detailed routing was stopped for
+  memory beside another run, so its routed result has not been signed off
+  (`runs/closure_record.rst`).
 - Synthesis cannot buy setup margin with a tighter delay target: ABC's own
   critical path is an OR3 chain that it maps the same at 889, 720 and 550 ps.
   Setup is met only after repair.
