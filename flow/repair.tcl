@@ -20,10 +20,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Repair setup at the slow corner and hold at the fast one with 10 ps to spare, 20 ps in shift. The scan
-# flops check SI hold in every mode, so the functional mode repairs the chains' hold too. Shift paths have
-# the scan period for setup, and routing took 15 ps of hold from a scan input's path in run rebuild_1.
-set hold_margin [expr {$mode eq "shift" ? 20 : 10}]
+# Repair setup at the slow corner and hold at the fast one with 10 ps to spare. The scan flops check SI hold
+# in every mode, so the functional mode repairs the chains' hold too. A wider margin in shift buys little:
+# 20 ps added 9,834 buffers on chain links in run rebuild_2, so the ECO repairs what routing takes instead.
+set hold_margin 10
 if {"setup" in $checks} {
   repair_timing -setup -skip_last_gasp
 }

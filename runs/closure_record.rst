@@ -277,3 +277,80 @@ its first iteration, because its 12 GB beside the main run's router left the
 machine 4 GB of memory, so the routed result and its sign-off were not seen.
 The router passes over the whole die even for 30 nets: pin access alone took
 32 minutes on two threads.
+
+Run rebuild_2
+-------------
+
+``make signoff`` ran from a clean clone of commit a64b1bb with an empty build
+folder. It carries shift repair's 20 ps hold margin (b2fe849), detailed
+routing on 14 threads, and the views written beside the sign-off run. CI ran
+on a clone of the same commit during the first hour, and a trial of the ECO's
+hold step ran beside detailed routing on two threads. The stages' own timers:
+
+=====================  ===============  ===============
+stage                  rebuild_1 (s)    rebuild_2 (s)
+=====================  ===============  ===============
+synthesis and link     76               98
+floorplan              78               126
+placement              702              872
+scan stitching         19               24
+clock trees            456              564
+repair func            313              413
+repair shift           276              475
+repair capture         273              248
+repair func (setup)    210              247
+global route, repair   391              591
+detailed route         11,360           11,987
+route (rest)           125              148
+ECO                    256              317
+final                  73               65
+=====================  ===============  ===============
+
+Final was written 4 h 30 min after the start (4 h 04 min in ``rebuild_1``).
+The early stages ran beside CI, which took about a quarter more time from each.
+The router's iterations:
+
+=========  ===============  ===============  ===============
+iteration  rebuild_1        rebuild_2        violations
+=========  ===============  ===============  ===============
+0          42 min 56        50 min 20        14,028
+1          60 min 17        58 min 43        1,370
+2          37 min 35        41 min 23        655
+3          22 min 22        26 min 19        41
+4          6 min 18 (4, 5)  12 min 40        8
+5                           1 min 03         2
+6          12 min 41        1 min 02         0
+=========  ===============  ===============  ===============
+
+Fourteen threads did not route faster than twelve: the router kept about ten
+cores busy (30 h 29 min of CPU time in 3 h 12 min), and its first iteration
+shared the machine with the ECO trial. Routing ended with 0 violations and
+0 antenna violations. The ECO found nothing to change, and the routed database
+passed through.
+
+The 20 ps margin in shift cost far more than the miss it covered. Shift
+repair added 9,834 cells, against 613 at 10 ps in ``rebuild_1``, because most
+chain links between neighbouring flops have between 10 and 20 ps of hold at
+FF. The block grew from 67,053 to 76,282 standard cells after repair, and the
+cell area from 10,219 to 10,892 um2. Hold buffers by class in the final
+database (``scripts/hold_buffers.tcl``):
+
+==========  =========  =========
+class       rebuild_1  rebuild_2
+==========  =========  =========
+scan        872        9,610
+SRAM        704        728
+crossing    8          18
+port        349        351
+functional  2,837      3,284
+total       4,770      13,991
+==========  =========  =========
+
+Routed and extracted, the route stage's own report in func mode gives setup
++8.6 ps on dsp_clk and +29.4 ps on pkt_clk at SS, and hold +7.5 and +10.6 ps
+at FF.
+
+Shift repair is back at 10 ps of hold margin after this run (commit after
+a64b1bb). The hold that routing takes from a few scan input paths is now
+repaired on the routed database by the ECO's hold step, which added 15 cells
+for the same class of miss on ``rebuild_1``'s routes.
