@@ -22,32 +22,33 @@ controls and restitches the scan chains leaf by leaf, the floorplan builds the
 wide M8 and M9 straps, and global routing keeps wires off M2 and M3. The
 routed-database ECO stays as `make eco` for what a rebuild leaves.
 
-Run `rebuild_1` is `make signoff` from a clean clone of commit f040b68 with an
-empty build folder (`runs/closure_record.rst`). Make built every stage and the
-views; the whole `signoff run` with `--record` was started by hand beside the
-views step, make's own copy of it was then stopped as a duplicate, and the own
-checks were run with make's targets. It routed with 0 violations of the
-router's own, and its whole `signoff run` failed on one item: hold in shift mode at FF misses by 5.0 ps on 2 of 37,126 endpoints,
-from `scan_in[4]` to the first flop of its chain. Its verdict is SIGNOFF FAIL:
-27 groups pass, among them `routing`, `drc`, `lvs`, `ir`, `electrical` and
-`faults` (8 of 8), and `clocks` passes every item of its own, the tree items
-included, but reported the row that `signoff/pending` still held from
-`signoff_3`, which is now removed. Shift repair now
-keeps 20 ps of hold (commit b2fe849), which takes effect at the next rebuild,
-and `signoff/pending` lists the miss. The block is therefore not signed off.
-The run took 4 h 04 min to the final database, 3 h 09 min of it in detailed
-routing, so a whole `make signoff` takes about 5.5 hours against the aim of
-five. Unless a row names another run, the figures below come from
-`rebuild_1`. Timing rests on the typical-only SRAM views, and IR drop on
-Liberty and 2 mW a macro, so those figures are estimates. CI passed on a
-clean clone of commit 456caa6 (7 passed, 0 failed, 1,316 s).
+Two whole runs of `make signoff` from a clean clone with an empty build folder
+have been made (`runs/closure_record.rst`). Run `rebuild_1` (commit f040b68)
+missed only hold in shift mode at FF, by 5.0 ps on 2 of 37,126 endpoints.
+Run `rebuild_2` (commit a64b1bb, shift repair with 20 ps of hold margin) was
+also the release run: `signoff run --release` ran on its build beside make's
+own `signoff run`. Its `slack` group fails on hold in shift, -46.2 ps at FF,
+-39.7 ps at TT and -27.0 ps at SS, from `scan_in[14]` to the first flop of
+chain 14, and the 20 ps margin added 9,834 buffers on chain links. Every other
+group of rebuild_2 that had reported when this was written passes, among them
+`routing`, `drc`, `lvs`, `ir`, `electrical`, `gatesim` and `mutants`. The
+block is therefore not signed off, and release 1.0 is not signed off.
+`signoff/pending` lists the miss. Shift repair is back at 10 ps, and the
+routed-database ECO now repairs hold in every mode, which the next rebuild
+runs. The figures in the table come from `rebuild_1`, the best routed
+database, unless a row names another run. rebuild_2 reached its final
+database 4 h 30 min after the start, 3 h 12 min of it in detailed routing, so a
+whole `make signoff` still takes about six hours against the aim of five.
+Timing rests on the typical-only SRAM views, and IR drop on Liberty and 2 mW a
+macro, so those figures are estimates. CI passed on a clean clone of commit
+a585915 (7 passed, 0 failed, 1,245 s).
 
 ## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +12.9 ps over func, shift and capture | rebuild_1 | met (estimate) |
-| hold, every mode, FF | no negative slack | shift at FF: -5.0 ps on 2 of 37,126 endpoints (`scan_in[4]` to its chain's first flop); func and capture met | rebuild_1 | missed, in `signoff/pending` |
+| hold, every mode, FF | no negative slack | shift at FF: -5.0 ps on 2 of 37,126 endpoints (`scan_in[4]` to its chain's first flop); func and capture met. rebuild_2: shift -46.2 ps at FF, -27.0 ps at SS (`scan_in[14]`) | rebuild_1, rebuild_2 | missed, in `signoff/pending` |
 | skew per domain | 80 ps | func: dsp 57.7 / 49.2 ps, pkt 47.0 / 44.6 ps, cfg 3.2 / 2.8 ps; shift: scan_clk 69.8 / 53.6 ps (SS / FF) | rebuild_1, `make check-clocks` | met |
 | insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 276.5 ps, pkt 278.9 ps; capture: dsp 317.3 ps, pkt 326.7 ps (SS), inside the 330 ps aim | rebuild_1, `make check-clocks` | met |
 | port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 21.1 ps (capture), pkt 33.3 ps, scan_clk in shift 35.3 ps (worst of SS and FF over the modes checked) | rebuild_1, `make check-clocks` | met |
@@ -64,7 +65,7 @@ clean clone of commit 456caa6 (7 passed, 0 failed, 1,316 s).
 | equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation pass on the final netlist | rebuild_1 | met |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
 | size | about 50,000 cells (ceiling 100,000) | 67,154 standard cells after the tree, repair and routing, 4,770 of them hold buffers | rebuild_1 | over the plan, under the ceiling |
-| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all | rebuild_1 | missed |
+| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour) | rebuild_1, rebuild_2 | missed |
 
 ## Status
 
@@ -112,14 +113,15 @@ Closed:
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open:
-- Hold in shift mode at FF, -5.0 ps on 2 endpoints in `rebuild_1`
-  (`signoff/pending`). Shift repair now keeps 20 ps of hold margin (commit
-  b2fe849); the next `make signoff` from a clean checkout decides it.
+- Hold in shift mode: -5.0 ps at FF on 2 endpoints in `rebuild_1`, -46.2 ps
+  at FF in `rebuild_2` (`signoff/pending`). Shift repair is back at 10 ps, and
+  the ECO's new hold step repairs what routing takes (commits 5265a8c and
+  448f79f); the next `make signoff` from a clean checkout decides it.
 - The run time of `make signoff`: about 5.5 hours in `rebuild_1`, against
-  about five. Detailed routing takes 3 h 09 min on 12 threads, in iterations of
-  43, 60, 38 and 22 minutes, although global routing now puts 43% of the
-  demand on M2 and M3, down from 72% (`runs/closure_record.rst`).
-- Release 1.0 (issue 10) waits for a signed-off rebuild.
+  about five. Detailed routing takes over three hours, on 12 threads as on 14,
+  in iterations of 40 to 60 minutes (`runs/closure_record.rst`).
+- Release 1.0 is not signed off: the release run on `rebuild_2` fails on the
+  same shift hold miss.
 
 Known weaknesses:
 - One mutant survives in sign-off's count, `!restart` in the filter's output
