@@ -7,10 +7,10 @@ column. This note gives what you need to place the block, clock it, feed its
 supplies and read its views. Ports and registers are in ``interface.rst``, and
 the test modes in ``test.rst``.
 
-The block is not signed off. The last whole sign-off run, ``signoff_3``, ends
-SIGNOFF OPEN, with every group passing except ``clocks``, whose items
-``tree/func``, ``tree/shift`` and ``tree/capture`` are open. The views below
-come from the best routed database, the final database of run ``eco_1``.
+The block is not signed off. Two whole ``make signoff`` runs from a clean
+checkout, ``rebuild_1`` and ``rebuild_2`` (the release run), fail only on hold
+in shift mode at the scan inputs, by 5.0 and 46.2 ps at FF. The views below
+come from the best routed database, the final database of run ``rebuild_1``.
 
 Figures
 -------
@@ -18,8 +18,8 @@ Figures
 Every figure in these notes that a rebuild can change stands in this table,
 with the run that gave it. Runs are listed in ``runs/README.rst``. "views"
 names the views written by ``make views`` from the final database of
-``eco_1`` with the scripts of commit 1167651, and "check-views" their
-read-back by ``make check-views`` at commit 1273ca2. Figures that rest on the
+``rebuild_1`` with the scripts of commit 448f79f, and "check-views" their
+read-back by ``make check-views`` at the same commit. Figures that rest on the
 SRAMs' typical-only views or on the drop analysis's assumed macro power are
 marked as estimates.
 
@@ -32,48 +32,49 @@ marked as estimates.
      - run
    * - outline
      - 148.77 x 177.12 um (26,350 um2), core 144.45 x 172.80 um
-     - ``signoff_2``
+     - ``rebuild_1``
    * - standard cells
-     - 70,761, of which 6.7% SLVT
-     - ``eco_1``
+     - 67,154, of which 6.8% SLVT
+     - ``rebuild_1``
    * - worst setup, every mode, SS, 5% OCV
-     - +8.5 ps (estimate)
-     - ``signoff_2``
+     - +12.9 ps (estimate)
+     - ``rebuild_1``
    * - worst hold, every mode, FF
-     - +1.7 ps (estimate)
-     - ``signoff_2``
+     - -5.0 ps in shift, on 2 endpoints at the scan inputs; func and capture
+       met (estimate)
+     - ``rebuild_1``
    * - insertion delay, SS, func (capture)
-     - dsp_clk 287.8 (325.8) ps, pkt_clk 295.7 (341.4) ps
-     - ``eco_1``, ``make check-clocks``
+     - dsp_clk 276.5 (317.3) ps, pkt_clk 278.9 (326.7) ps
+     - ``rebuild_1``, ``make check-clocks``
    * - skew, SS / FF, func and capture
-     - dsp 53.8 / 45.9 ps, pkt 49.5 / 43.9 ps, cfg 3.2 / 2.7 ps
-     - ``eco_1``, ``make check-clocks``
+     - dsp 57.7 / 49.2 ps, pkt 47.0 / 44.6 ps, cfg 3.2 / 2.8 ps
+     - ``rebuild_1``, ``make check-clocks``
    * - register clock arrival in func, early to late (SS)
-     - dsp_clk 203.8 to 234.8 ps, pkt_clk 207.8 to 241.1 ps,
-       cfg_clk 128.6 to 148.1 ps
+     - dsp_clk 205.0 to 235.5 ps, pkt_clk 206.9 to 239.9 ps,
+       cfg_clk 130.2 to 149.7 ps
      - views
    * - register clock arrival in func, early to late (TT)
-     - dsp_clk 159.2 to 183.3 ps, pkt_clk 162.1 to 186.5 ps,
-       cfg_clk 100.0 to 114.8 ps
+     - dsp_clk 159.9 to 183.4 ps, pkt_clk 161.0 to 185.9 ps,
+       cfg_clk 101.2 to 116.2 ps
      - views
    * - register clock arrival in func, early to late (FF)
-     - dsp_clk 135.8 to 155.8 ps, pkt_clk 137.5 to 158.2 ps,
-       cfg_clk 85.0 to 97.5 ps
+     - dsp_clk 135.9 to 155.8 ps, pkt_clk 136.5 to 157.2 ps,
+       cfg_clk 86.0 to 98.5 ps
      - views
    * - static IR drop at 2 mW a macro
-     - VDD 2.82%, VSS 2.20% (estimate)
-     - ``signoff_2``
+     - VDD 2.83%, VSS 2.21% (estimate)
+     - ``rebuild_1``
    * - power on the bench's workload
      - 98.5 mW (estimate)
-     - ``signoff_2``
-   * - timing models against the flat block, input setup and hold, worst
+     - ``rebuild_1``
+   * - timing models against the flat block, input setup and hold, largest
        of the three modes
-     - ss +30.7 and +39.3 ps, tt +22.8 and +28.0 ps, ff +18.5 and +22.1 ps
+     - ss +30.2 and +37.0 ps, tt +22.5 and +26.6 ps, ff +18.2 and +21.3 ps
      - check-views
-   * - timing models against the flat block, output setup and hold, worst
+   * - timing models against the flat block, output setup and hold, largest
        of the three modes
-     - ss -37.5 and +178.6 ps, tt -22.2 and +131.6 ps, ff -14.2 and
-       +104.2 ps (``axis_tvalid``; every other output within +34.5 ps at ff)
+     - ss -31.9 and +179.0 ps, tt -20.6 and +130.0 ps, ff -13.1 and
+       +102.5 ps (output hold: ``axis_tvalid`` in func)
      - check-views
 
 A difference in the last two rows is the largest of a port's slack through
@@ -306,17 +307,18 @@ The results of the last read-back are under Figures.
 Known weaknesses
 ----------------
 
-- The block is not signed off: ``clocks`` is open in ``signoff_3``, because the
-  clock ports drive the controllers' registers without a tree stage.
-- The views come from a database that the current scripts would not rebuild
-  exactly, since the route stages have changed since ``eco_1``. ``make
-  signoff`` rebuilds every stage and the views.
-- The router keeps 1,149 M1 and 585 M2 spacing markers of its own after the
-  ECO, most of them at the clock balance buffers (``runs/eco_record.rst``).
-  Sign-off's DRC passed on its sample of 54 of the die's 270 windows.
+- The block is not signed off: hold in shift mode misses at the scan inputs
+  (``signoff/pending``). Each miss is a scan input's path to the first flop of
+  its chain, whose clock arrives later than the register that the scan inputs'
+  budget counts from.
+- The views come from ``rebuild_1``, whose database the current scripts would
+  not rebuild exactly, since repair, the ECO and the route thread count have
+  changed since commit f040b68. ``make signoff`` rebuilds every stage and the
+  views.
 - The register bridge needs a target clock of at least twice the cfg clock,
   which holds in func mode but not for capture pulses.
 - Every timing figure rests on typical-only SRAM views, and the drop analysis
   on 2 mW a macro, so both are estimates.
 - The models read optimistic at the inputs and, in hold, at the outputs, by the
-  figures above.
+  figures above. In shift mode the models' input setup reads up to 32.6 ps
+  pessimistic at SS.

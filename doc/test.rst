@@ -101,7 +101,7 @@ controllers and the cfg clock switch for an ``SDFHx1`` scan flop, and stitches
 16 chains by placement (``flow/stitch_scan.tcl``). The chain list, in shift
 order from ``scan_in``, is ``build/whittling_chn/reports/scan_chains.txt``.
 The figures below are read from that list for the final database of run
-``eco_1``.
+``rebuild_1``, where the tree stage orders each run of flops leaf by leaf.
 
 =======  ============  ============  =====  ================  =====================
 chain    from          to            flops  domains           lockup latch
