@@ -86,7 +86,9 @@ Placement in the channelizer column
 
 Every signal pin sits on the die edge, on M4 on the west and east edges and on
 M5 on the south and north edges. ``whittling_chn_pin_order.txt`` among the
-views gives each pin's edge, layer, position and order.
+views gives each pin's edge, layer, position and order. A copy written from
+``rebuild_1``'s final database is kept as ``doc/whittling_chn_pin_order.txt``.
+The floorplan places the pins, so ``rebuild_2`` gave the same table.
 
 ======  =====  ====  ==============================================================
 edge    layer  pins  signals
