@@ -165,6 +165,18 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0
      - 0 (router), 0 antenna; routing, drc and lvs pass; IR drop 2.83% / 2.21%
      - 10,219 (standard cells after repair)
+   * - rebuild_2
+     - a64b1bb
+     - ``make signoff`` from a clean clone, shift repair at 20 ps of hold
+       margin, and ``signoff run --release`` on the same build
+     - setup met in func (+8.6 / +29.4 in the route stage's report)
+     - 0
+     - -46.2 (shift, FF, 4 endpoints), -27.0 (shift, SS); func met
+       (+7.5 / +10.6 in the route stage's report)
+     - 0
+     - 0 (router), 0 antenna; routing, drc and lvs pass; verdict lines lost
+       with the machine (``closure_record.rst``)
+     - 10,892 (standard cells after repair)
 
 Records
 -------

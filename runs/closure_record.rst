@@ -350,7 +350,27 @@ Routed and extracted, the route stage's own report in func mode gives setup
 +8.6 ps on dsp_clk and +29.4 ps on pkt_clk at SS, and hold +7.5 and +10.6 ps
 at FF.
 
-Shift repair is back at 10 ps of hold margin after this run (commit after
-a64b1bb). The hold that routing takes from a few scan input paths is now
+Shift repair is back at 10 ps of hold margin after this run (commit
+448f79f). The hold that routing takes from a few scan input paths is now
 repaired on the routed database by the ECO's hold step, which added 15 cells
 for the same class of miss on ``rebuild_1``'s routes.
+
+Sign-off of ``rebuild_2`` (``make signoff`` and ``--release``) read on
+the partial logs: every group that had reported passed except ``slack``,
+which failed on hold in shift at all three corners::
+
+   hold/shift: -27.0 ps at SS (1 endpoint), -39.7 ps at TT (2),
+   -46.2 ps at FF (4 of 37,126), scan_in[14] to
+   u_pkt_bridge.t_rdata[29]$_DFFE_PP_/SI, the first flop of chain 14
+
+At FF the scan inputs' budget counts from the clock of
+``u_capture.stage1_q[176]`` (218.1 ps), while the endpoint's clock arrives at
+286.5 ps behind its leaf buffer (64.2 ps), and the data path of three buffers
+gives 36.3 ps of the 82.5 ps needed. ``clocks`` passed 27 of 27 items, and
+``routing``, ``drc``, ``lvs``, ``ir``, ``electrical``, ``gatesim`` and
+``mutants`` passed. ``signoff run --release`` on the same build had reported the
+same ``slack`` failure. The machine that held the run was replaced before either
+run printed its verdict line or the own checks ran after it, so their logs and
+``--record`` figures were lost: the rows above are what had been read from
+them. With ``slack`` failing, neither run can end SIGNOFF PASS.
+
