@@ -54,6 +54,39 @@ read_spef $build_dir/5_route.spef
 write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, routed, before the ECO" \
   {max slow setup min slow hold min fast hold}
 
+# Detailed routing of the changed nets. The router can stop with DRT-1231 (a pin without an access point)
+# on a net next to a new cell that the ECO did not touch: that net's wires are destroyed, so that the
+# router takes it from its guides, and routing runs again, at most three more times. Any other error,
+# or a DRT-1231 whose pin can't be read from the log, stops the stage.
+proc route_eco_nets {block drc_report} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
+      error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: DRT-1231 on $pin, net [$net getName] loses its wires, routing again"
+    }
+  }
+}
+
 # Remember each routed instance and its master, to find new and resized cells afterwards
 array set master_before {}
 set routed_db [odb::dbDatabase_create]
@@ -165,7 +198,7 @@ if {$added + $resized == 0} {
 
 # Route the changed nets in detail, then fill, as the route stage does
 set_thread_count $eco_thread_count
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+route_eco_nets $block $report_dir/5_3_eco_drc.rpt
 check_antennas -verbose
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $filler_cells
