@@ -177,6 +177,19 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0 (router), 0 antenna; routing, drc and lvs pass; verdict lines lost
        with the machine (``closure_record.rst``)
      - 10,892 (standard cells after repair)
+   * - rebuild_3
+     - ae2d5f8
+     - ``make signoff`` from a clean clone, stopped in the ECO's detailed
+       routing, before sign-off
+     - setup met in func (+12.9 / +30.0 in the route stage's report, as
+       rebuild_1)
+     - 0
+     - shift -13.5 on the ECO's extraction, +5.3 after its hold step (15
+       buffers, not routed); func +2.3 / +4.8 in the route stage's report
+     - 0
+     - 0 (router), as rebuild_1; the ECO's routing left 1,632 after its first
+       iteration and was stopped
+     - 10,219 (standard cells after repair)
 
 Records
 -------

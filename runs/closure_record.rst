@@ -374,3 +374,75 @@ run printed its verdict line or the own checks ran after it, so their logs and
 ``--record`` figures were lost: the rows above are what had been read from
 them. With ``slack`` failing, neither run can end SIGNOFF PASS.
 
+
+Run rebuild_3
+-------------
+
+``make signoff`` ran from a clean clone of commit ae2d5f8 with an empty build
+folder: shift repair at 10 ps of hold margin, the ECO's hold step, and the
+ECO's retry on the router's DRT-1231 stop. CI ran on a clone of the same
+commit during the first 25 minutes (7 passed, 0 failed, 1,524 s). The
+stages' own timers:
+
+=====================  ===============  ===============
+stage                  rebuild_1 (s)    rebuild_3 (s)
+=====================  ===============  ===============
+synthesis and link     76               about 120
+floorplan              78               143
+placement              702              905
+scan stitching         19               24
+clock trees            456              533
+repair func            313              474
+repair shift           276              313
+repair capture         273              337
+repair func (setup)    210              409
+global route, repair   391              702
+detailed route         11,360           9,379
+route (rest)           125              162
+=====================  ===============  ===============
+
+Every stage up to routing gave the same result as in ``rebuild_1``: 67,053
+standard cells after repair, and the router's violations after each
+iteration were the same, 13,838, 1,119, 602, 7, 1, 1 and 0, on 14 threads
+against 12. Detailed routing took 2 h 36 min (iterations of 39 min 51, 47 min
+22, 28 min 54, 18 min 09, 3 min 55, 1 min 20 and 9 min 05), and the routed
+database was written 3 h 45 min after the start. The route stage's own report
+in func mode equals ``rebuild_1``'s: setup +12.9 ps (dsp_clk) and +30.0 ps
+(pkt_clk) at SS, hold +2.3 and +4.8 ps at FF.
+
+The ECO's hold step did what the trial on ``rebuild_1``'s database did::
+
+   eco hold: shift mode, worst hold -13.5 ps before repair
+   eco hold: shift mode, worst hold 5.3 ps after repair, before legalization
+   eco hold: capture mode needs no repair
+   eco: func mode, worst hold 5.3 ps before repair
+   eco: 15 cells added, 0 resized, 30 nets to reroute
+
+Its detailed routing of the 30 nets then passed over the whole die as a full
+routing does: pin access took 9 minutes, track assignment took 309,768
+vertical wires, and the first iteration took 32 min 10 and left 1,632
+violations, so the router was taking the routed nets apart and routing them
+again. The run was stopped 4 h 41 min after the start, in the ECO's second
+routing iteration, since the ECO alone would have taken about as long as the
+route stage and the sign-off run could not have ended within the session. No
+sign-off verdict came from ``rebuild_3``.
+
+Two trials on ``rebuild_3``'s routed database, with the ECO's own script and
+its 15 hold buffers, tried to keep the router to the changed nets:
+
+- After incremental global routing, every routed net that the ECO did not
+  touch lost its guides (66,927 nets). Track assignment then took only the
+  changed nets' 116 vertical and 111 horizontal wires, but the first
+  iteration ran at the full routing's pace (30% in 9 min 09, 545 violations,
+  25 GB).
+- The same, with those nets' wires also marked FIXED until routing ended. The
+  first iteration again ran at the same pace (20% in 4 min 05, 22.8 GB).
+
+Both were stopped, and the ECO script stands as committed. The router's
+first iteration works over every routing window of the die whatever the
+nets' state, so an ECO that changes any net costs about as much as the route
+stage's first iterations. What remains to try is to avoid the routed ECO for
+the scan input misses: the class is known before routing (the scan input's
+path to its chain's first flop, ``rebuild_1`` and ``rebuild_3`` alike), so shift
+repair can give those few paths their own margin from the stage that causes
+them, without the 20 ps on every chain link that ``rebuild_2`` paid.

@@ -22,26 +22,25 @@ controls and restitches the scan chains leaf by leaf, the floorplan builds the
 wide M8 and M9 straps, and global routing keeps wires off M2 and M3. The
 routed-database ECO stays as `make eco` for what a rebuild leaves.
 
-Two whole runs of `make signoff` from a clean clone with an empty build folder
-have been made (`runs/closure_record.rst`). Run `rebuild_1` (commit f040b68)
-missed only hold in shift mode at FF, by 5.0 ps on 2 of 37,126 endpoints.
-Run `rebuild_2` (commit a64b1bb, shift repair with 20 ps of hold margin) was
-also the release run: `signoff run --release` ran on its build beside make's
-own `signoff run`. Its `slack` group fails on hold in shift, -46.2 ps at FF,
--39.7 ps at TT and -27.0 ps at SS, from `scan_in[14]` to the first flop of
-chain 14, and the 20 ps margin added 9,834 buffers on chain links. Every other
-group of rebuild_2 that had reported when this was written passes, among them
-`routing`, `drc`, `lvs`, `ir`, `electrical`, `gatesim` and `mutants`. The
-block is therefore not signed off, and release 1.0 is not signed off.
-`signoff/pending` lists the miss. Shift repair is back at 10 ps, and the
-routed-database ECO now repairs hold in every mode, which the next rebuild
-runs. The figures in the table come from `rebuild_1`, the best routed
-database, unless a row names another run. rebuild_2 reached its final
-database 4 h 30 min after the start, 3 h 12 min of it in detailed routing, so a
-whole `make signoff` still takes about six hours against the aim of five.
-Timing rests on the typical-only SRAM views, and IR drop on Liberty and 2 mW a
-macro, so those figures are estimates. CI passed on a clean clone of commit
-a585915 (7 passed, 0 failed, 1,245 s).
+Three whole runs of `make signoff` from a clean clone with an empty build
+folder have been made (`runs/closure_record.rst`). Run `rebuild_1` (commit
+f040b68) missed only hold in shift mode at FF, by 5.0 ps on 2 of 37,126
+endpoints. Run `rebuild_2` (commit a64b1bb, shift repair with 20 ps of hold
+margin) was also the release run: `signoff run --release` ran on its build
+beside make's own `signoff run`. Its `slack` group failed on hold in shift,
+-46.2 ps at FF, -39.7 ps at TT and -27.0 ps at SS, from `scan_in[14]` to the
+first flop of chain 14, and every other group that reported passed; the machine
+was replaced before either run printed its verdict line. Run `rebuild_3`
+(commit ae2d5f8, shift repair back at 10 ps and the ECO's hold step) routed
+exactly as `rebuild_1` did in 3 h 45 min, and the ECO's hold step repaired the
+shift misses with 15 buffers, but the ECO's detailed routing of those 30 nets
+passed over the whole die like a full routing, so the run was stopped before
+sign-off. The block is therefore not signed off, and release 1.0 is not
+signed off. `signoff/pending` lists the miss. The figures in the table come
+from `rebuild_1`, the best routed database, unless a row names another run.
+Timing rests on the typical-only SRAM views, and IR drop on Liberty and 2 mW
+a macro, so those figures are estimates. CI passed on a clean clone of commit
+ae2d5f8 (7 passed, 0 failed, 1,524 s).
 
 ## Targets
 
@@ -65,7 +64,7 @@ a585915 (7 passed, 0 failed, 1,245 s).
 | equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation pass on the final netlist | rebuild_1 | met |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
 | size | about 50,000 cells (ceiling 100,000) | 67,154 standard cells after the tree, repair and routing, 4,770 of them hold buffers | rebuild_1 | over the plan, under the ceiling |
-| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour) | rebuild_1, rebuild_2 | missed |
+| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour; rebuild_3: 3 h 45 min to the routed database, and an ECO routing pass of over an hour) | rebuild_1, rebuild_2, rebuild_3 | missed |
 
 ## Status
 
@@ -114,25 +113,27 @@ Closed:
 
 Open:
 - Hold in shift mode: -5.0 ps at FF on 2 endpoints in `rebuild_1`, -46.2 ps
-  at FF in `rebuild_2` (`signoff/pending`). Shift repair is back at 10 ps, and
-  the ECO's new hold step repairs what routing takes (commits 5265a8c and
-  448f79f); the next `make signoff` from a clean checkout decides it.
+  at FF in `rebuild_2` (`signoff/pending`). In `rebuild_3` the ECO's hold
+  step repaired the routed misses (15 buffers, worst hold +5.3 ps on the
+  ECO's own extraction), but its routing was not finished, so no sign-off
+  figure exists for the repair.
+- The ECO's detailed routing re-routes the whole die even for 30 nets: its
+  first iteration took 32 minutes and left 1,632 violations in `rebuild_3`.
+  Removing the untouched nets' guides, and marking their wires fixed as well,
+  did not change its pace in two trials (`runs/closure_record.rst`). Until it routes only
+  the changed nets, a `make signoff` with an ECO that changes anything takes
+  over six hours.
 - The run time of `make signoff`: about 5.5 hours in `rebuild_1`, against
-  about five. Detailed routing takes over three hours, on 12 threads as on 14,
-  in iterations of 40 to 60 minutes (`runs/closure_record.rst`).
-- Release 1.0 is not signed off: the release run on `rebuild_2` fails on the
-  same shift hold miss.
+  about five. Detailed routing takes 2.5 to 3 hours on 12 or 14 threads
+  (`runs/closure_record.rst`).
+- Release 1.0 is not signed off: the release run on `rebuild_2` failed on the
+  shift hold miss.
 
 Known weaknesses:
 - One mutant survives in sign-off's count, `!restart` in the filter's output
   valid. The project's own proof shows it equivalent with `scan_en` low, not
   with `scan_en` high. The register-file models have no input-phase check like
   the payload macro's (`runs/bench_record.rst`).
-- The routed-database ECO now repairs hold in every mode (`flow/eco_hold.tcl`,
-  commit 5265a8c). On a copy of `rebuild_1`'s routed database it added 15
-  buffers for 14 shift endpoints, but its detailed routing was stopped for
-  memory beside another run, so its routed result has not been signed off
-  (`runs/closure_record.rst`).
 - Synthesis cannot buy setup margin with a tighter delay target: ABC's own
   critical path is an OR3 chain that it maps the same at 889, 720 and 550 ps.
   Setup is met only after repair.
@@ -142,10 +143,9 @@ Known weaknesses:
 - The register bridge needs a target clock of at least twice the cfg clock,
   which holds in func mode but not for capture pulses.
 - Gate-level simulation was not run with the random-start bench.
-- The views of `rebuild_1` were written by the views script of commit f040b68,
-  which predates the stand-alone SDC and the read-back checks, so
-  `make check-views` was not run on them. The read-back passed on the views
-  of run `eco_1` (`doc/integration.rst`).
+- The views come from `rebuild_1`'s final database, rewritten with the views
+  script of commit 448f79f and read back there (`make check-views` PASS); they
+  are not from a signed-off run (`doc/integration.rst`).
 
 ## Documents
 
