@@ -24,6 +24,16 @@ estimate_parasitics -placement
 # in every mode, so the functional mode repairs the chains' hold too. A wider margin in shift buys little:
 # 20 ps added 9,834 buffers on chain links in run rebuild_2, so the ECO repairs what routing takes instead.
 set hold_margin 10
+
+# Routing takes 15 to 25 ps of hold from the scan inputs' paths to their chains' first flops (runs rebuild_1
+# and rebuild_3), and 66 ps in rebuild_2, whose first flop of chain 14 is clocked 68 ps at FF after the
+# register that the inputs' budget counts from. Shift repair gives those 16 paths 40 ps more margin than
+# the chain links, as an earlier minimum arrival at the scan inputs. It tightens only the flow's own check:
+# the mode's constraints stand unchanged for sign-off and the views.
+set scan_input_extra_hold_ps 40
+if {$mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -$scan_input_extra_hold_ps [get_ports scan_in*]
+}
 if {"setup" in $checks} {
   repair_timing -setup -skip_last_gasp
 }

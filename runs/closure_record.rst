@@ -446,3 +446,11 @@ the scan input misses: the class is known before routing (the scan input's
 path to its chain's first flop, ``rebuild_1`` and ``rebuild_3`` alike), so shift
 repair can give those few paths their own margin from the stage that causes
 them, without the 20 ps on every chain link that ``rebuild_2`` paid.
+
+Shift repair now gives the 16 scan inputs 40 ps of hold margin beyond the
+chain links' 10 ps, as an earlier minimum arrival at ``scan_in`` in the
+repair session alone (``flow/repair.tcl``); sign-off and the views keep the
+mode's constraints. Run on ``rebuild_3``'s database after func repair, the
+shift stage found 527 hold endpoints (521 without it) and inserted 644 hold
+buffers (613), 276 s. The scan inputs' slack after it was not read, and the
+change has not been through routing: the next rebuild judges it.

@@ -116,7 +116,9 @@ Open:
   at FF in `rebuild_2` (`signoff/pending`). In `rebuild_3` the ECO's hold
   step repaired the routed misses (15 buffers, worst hold +5.3 ps on the
   ECO's own extraction), but its routing was not finished, so no sign-off
-  figure exists for the repair.
+  figure exists for the repair. Shift repair now gives the scan inputs 40 ps
+  more hold margin than the chain links, which cost 31 buffers in a trial of
+  the repair stage; no routed run has it yet.
 - The ECO's detailed routing re-routes the whole die even for 30 nets: its
   first iteration took 32 minutes and left 1,632 violations in `rebuild_3`.
   Removing the untouched nets' guides, and marking their wires fixed as well,
