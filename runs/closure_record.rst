@@ -438,6 +438,15 @@ its 15 hold buffers, tried to keep the router to the changed nets:
 - The same, with those nets' wires also marked FIXED until routing ended. The
   first iteration again ran at the same pace (20% in 4 min 05, 22.8 GB).
 
+A third trial, beside the early stages of run ``rebuild_4``, ran the committed ECO script on the same
+database with the router on 10 threads and a DRC report after each iteration
+(``-drc_report_iter_step 1``), in a scratch copy. Its hold step added the same
+15 buffers. The first iteration's count read 0 violations at 10% and 20% of
+the windows and 549 at 30% and 40%, much as the trial without guides read 545
+at 30%: the markers arise in the same band of windows whether or not the
+untouched nets keep their guides. It was stopped after 11 min 17 at 40%, before
+the per-iteration report, so where those markers lie was not read.
+
 Both were stopped, and the ECO script stands as committed. The router's
 first iteration works over every routing window of the die whatever the
 nets' state, so an ECO that changes any net costs about as much as the route
