@@ -190,6 +190,20 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0 (router), as rebuild_1; the ECO's routing left 1,632 after its first
        iteration and was stopped
      - 10,219 (standard cells after repair)
+   * - rebuild_4
+     - 3ca427b
+     - ``make signoff`` from a clean clone, shift repair with 40 ps more hold
+       margin at the scan inputs, and ``signoff run --release`` on the same
+       build
+     - setup met in func (+15.2 / +29.4 in the route stage's report)
+     - 0
+     - shift -6.3 at FF on the ECO's extraction (``dsp_rst_n`` removal), no
+       scan input among the worst; func +2.4 / +5.0 in the route stage's
+       report
+     - 0
+     - 0 (router); the ECO's routing of 11 hold buffers left 1,607 after its
+       first iteration (``closure_record.rst``)
+     - 10,221 (67,084 standard cells after repair)
 
 Records
 -------

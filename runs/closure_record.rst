@@ -463,3 +463,69 @@ mode's constraints. Run on ``rebuild_3``'s database after func repair, the
 shift stage found 527 hold endpoints (521 without it) and inserted 644 hold
 buffers (613), 276 s. The scan inputs' slack after it was not read, and the
 change has not been through routing: the next rebuild judges it.
+
+Run rebuild_4
+-------------
+
+``make signoff`` ran from a clean clone of commit 3ca427b with an empty build
+folder: shift repair with 40 ps of extra hold margin at the 16 scan inputs.
+``signoff run --release -j 5`` was set to start on the same build as soon as
+make's own sign-off run began. CI ran on a clone of the same commit during
+the first 24 minutes (7 passed, 0 failed, 1,430 s). The stages' own timers:
+
+=====================  ===============  ===============  ===============
+stage                  rebuild_1 (s)    rebuild_3 (s)    rebuild_4 (s)
+=====================  ===============  ===============  ===============
+synthesis and link     76               about 120        130
+floorplan              78               143              123
+placement              702              905              866
+scan stitching         19               24               22
+clock trees            456              533              542
+repair func            313              474              370
+repair shift           276              313              273
+repair capture         273              337              270
+repair func (setup)    210              409              234
+global route, repair   391              702              519
+detailed route         11,360           9,379            8,432
+route (rest)           125              162              148
+=====================  ===============  ===============  ===============
+
+Shift repair inserted 644 hold buffers (613 in ``rebuild_3``), as in the
+trial of the stage, so every later stage differs from ``rebuild_3``. Detailed
+routing on 14 threads took 2 h 14 min: violations after each iteration were
+14,110, 1,072, 491, 26, 7, 7 and 0 (iterations of 35 min 07, 49 min 00, 31 min
+41, 13 min 52, 4 min 18, 0 min 00 and 0 min 29; peak 30.1 GB). The routed
+database was written 3 h 17 min after the start. The route stage's own report
+in func mode: setup +15.2 ps (dsp_clk) and +29.4 ps (pkt_clk) at SS, hold
++2.4 ps (dsp_clk) and +5.0 ps (pkt_clk) at FF.
+
+The scan inputs left the list of shift hold misses: on the routed database,
+the ECO's extraction at FF gave no ``scan_in`` path among the 14 worst shift
+hold endpoints of ``scan_clk`` (the worst, +1.8 ps, at a bridge flop's SE).
+A class that the scan input margin does not cover took their place::
+
+   eco hold: shift mode, worst hold -6.3 ps before repair
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   eco hold: shift mode, worst hold 5.0 ps after repair, before legalization
+   eco hold: capture mode, worst hold 5.0 ps before repair
+
+The -6.3 ps is removal at ``u_dsp_reset.stage[0]``'s SETN from ``dsp_rst_n``
+at FF (-3.1 ps at SS), read on the routed database in a session of the shift
+constraints: the port's minimum arrival counts from the scan clock's mean
+arrival (204.3 ps at FF), and the synchronizer's clock arrives at 247.1 ps,
+43 ps later, so a port path that repair left at least 10 ps above zero with
+estimated wires lost at least 16 ps to routing. The reset inputs are thus the same class as the
+scan inputs: a port whose first register hangs on a late leaf of the scan
+clock tree. The next rebuild gives the three reset inputs the scan inputs'
+40 ps (``flow/repair.tcl``), the third attempt on the port class.
+
+The ECO therefore routed its 11 buffers. As in ``rebuild_3``, its detailed
+routing swept the whole die: pin access and track assignment (309,729
+vertical wires) took about 15 minutes, and the first iteration read 0
+violations at 20% of the windows, 520 at 30%, 871 at 60% and 1,361 at 80%.
+The router reads every routed net as already routed (its incremental mode),
+so its first three iterations leave those nets in place and only route the
+nets without wires; markers between routed nets wait for the fourth
+iteration, and each of the first three passes over every window.
+The first iteration took 26 min 55 on 12 threads and left 1,607 violations.
