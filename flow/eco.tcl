@@ -71,9 +71,13 @@ proc route_eco_nets {block drc_report} {
       error "eco: detailed routing failed on attempt $attempt: $message"
     }
     foreach {match pin} $pins {
-      set pin [string map {\\ {}} $pin]
+      # The log writes the instance's name as the database keeps it, brackets escaped with a backslash
       set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
       if {$inst eq "NULL"} {
         error "eco: DRT-1231 names $pin, whose instance is not in the block"
       }
@@ -153,6 +157,7 @@ foreach inst $locked {
 # Reroute every net on a new or resized cell, and the port nets
 set added 0
 set resized 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_before($name)]} {
@@ -162,6 +167,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -169,7 +175,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The signal nets of the cells in the same row within 0.6 um of a new or resized cell are routed again
+# too. Next to a new cell the router can find no access point for such a neighbour's pin on its old wires,
+# and stops with DRT-1231 in its third iteration (run rebuild_4, a flop's D pin), after two passes over
+# the die that a retry then repeats.
+set neighbour_um 0.6
+set reach [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach changed $changed_boxes {
+    if {[$box xMax] >= [$changed xMin] - $reach && [$box xMin] <= [$changed xMax] + $reach
+        && [$box yMax] > [$changed yMin] && [$box yMin] < [$changed yMax]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend touched_nets $net
+          incr neighbour_nets
+        }
+      }
+      break
+    }
+  }
+}
 set touched_nets [lsort -unique $touched_nets]
+puts "eco: $neighbour_nets pins of neighbouring cells join the nets to reroute"
 
 # Reconnect a pin of each touched net, so that global routing also takes the nets that the hold sessions
 # changed before it started
