@@ -27,12 +27,15 @@ set hold_margin 10
 
 # Routing takes 15 to 25 ps of hold from the scan inputs' paths to their chains' first flops (runs rebuild_1
 # and rebuild_3), and 66 ps in rebuild_2, whose first flop of chain 14 is clocked 68 ps at FF after the
-# register that the inputs' budget counts from. Shift repair gives those 16 paths 40 ps more margin than
-# the chain links, as an earlier minimum arrival at the scan inputs. It tightens only the flow's own check:
-# the mode's constraints stand unchanged for sign-off and the views.
-set scan_input_extra_hold_ps 40
+# register that the inputs' budget counts from. The reset inputs are the same class: in rebuild_4 routing
+# left removal at the dsp reset synchronizer's first flop at -6.3 ps at FF in shift, its clock 43 ps after
+# the mean arrival that the port's budget counts from. Shift repair gives the 16 scan inputs and the 3
+# reset inputs 40 ps more margin than the chain links, as an earlier minimum arrival at those ports. It
+# tightens only the flow's own check: the mode's constraints stand unchanged for sign-off and the views.
+set port_extra_hold_ps 40
 if {$mode eq "shift"} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min -$scan_input_extra_hold_ps [get_ports scan_in*]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -$port_extra_hold_ps \
+    [get_ports {scan_in* dsp_rst_n pkt_rst_n cfg_rst_n}]
 }
 if {"setup" in $checks} {
   repair_timing -setup -skip_last_gasp
