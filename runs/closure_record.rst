@@ -517,8 +517,9 @@ arrival (204.3 ps at FF), and the synchronizer's clock arrives at 247.1 ps,
 43 ps later, so a port path that repair left at least 10 ps above zero with
 estimated wires lost at least 16 ps to routing. The reset inputs are thus the same class as the
 scan inputs: a port whose first register hangs on a late leaf of the scan
-clock tree. The next rebuild gives the three reset inputs the scan inputs'
-40 ps (``flow/repair.tcl``), the third attempt on the port class.
+clock tree. Commit 807c631 gives the three reset inputs the scan inputs'
+40 ps in shift repair (``flow/repair.tcl``), the fourth attempt on the port
+class after 10 ps, 20 ps and the scan inputs' 40 ps; no run has it yet.
 
 The ECO therefore routed its 11 buffers. As in ``rebuild_3``, its detailed
 routing swept the whole die: pin access and track assignment (309,729
@@ -529,3 +530,25 @@ so its first three iterations leave those nets in place and only route the
 nets without wires; markers between routed nets wait for the fourth
 iteration, and each of the first three passes over every window.
 The first iteration took 26 min 55 on 12 threads and left 1,607 violations.
+The second took 26 min 31 and left 1,589. In the third, the router stopped
+with DRT-1231 on a pin that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_packetizer.u_pool.g_row\[23\].stamp\[3\]$_DFF_P_/D does not have access point
+   Error: eco.tcl, 201 eco: DRT-1231 names u_packetizer.u_pool.g_row[23].stamp[3]$_DFF_P_/D, whose instance is not in the block
+
+The retry of commit ae2d5f8 took the backslashes out of the logged name, but
+the database keeps them (``g_row\[23\]``), so it found no instance and the
+stage stopped, 4 h 33 min after the start; ``make signoff`` ended with rc 2
+and the release run, waiting for make's sign-off run, did not start. Commit
+9265895 looks the instance up by the name as logged (and without the
+backslashes if that fails), and a mock of the router's stop on the real
+database showed the net losing its wires and the second call passing, and a
+pin of an absent instance stopping the stage. Since the router would stop on
+the same pin at the same point again, the same commit also routes the signal
+nets of every cell within 0.6 um in the same row of a new or resized cell
+from the start (15 nets around that flop in a trial on the routed database),
+instead of waiting for the stop and a second sweep.
+
+``make signoff`` then ran again in the same clone at commit 9265895. Every
+stage up to routing kept its database, since their inputs are the same by
+content, and the ECO ran again from the routed database.

@@ -22,7 +22,7 @@ controls and restitches the scan chains leaf by leaf, the floorplan builds the
 wide M8 and M9 straps, and global routing keeps wires off M2 and M3. The
 routed-database ECO stays as `make eco` for what a rebuild leaves.
 
-Three whole runs of `make signoff` from a clean clone with an empty build
+Four whole runs of `make signoff` from a clean clone with an empty build
 folder have been made (`runs/closure_record.rst`). Run `rebuild_1` (commit
 f040b68) missed only hold in shift mode at FF, by 5.0 ps on 2 of 37,126
 endpoints. Run `rebuild_2` (commit a64b1bb, shift repair with 20 ps of hold
@@ -35,19 +35,27 @@ was replaced before either run printed its verdict line. Run `rebuild_3`
 exactly as `rebuild_1` did in 3 h 45 min, and the ECO's hold step repaired the
 shift misses with 15 buffers, but the ECO's detailed routing of those 30 nets
 passed over the whole die like a full routing, so the run was stopped before
-sign-off. The block is therefore not signed off, and release 1.0 is not
+sign-off. Run `rebuild_4` (commit 3ca427b, 40 ps more shift hold margin at
+the scan inputs) routed clean in 3 h 17 min with no scan input among the
+shift hold misses, but the reset input `dsp_rst_n` missed removal by 6.3 ps
+at FF on the ECO's extraction, and the ECO's routing of its 11 hold buffers
+stopped on a pin name that the retry of ae2d5f8 misread. Commit 9265895
+fixes the retry, and `rebuild_4`'s ECO and sign-off then ran again in the
+same build from the routed database (see the run's record for how far it
+got). The block is therefore not signed off, and release 1.0 is not
 signed off. `signoff/pending` lists the miss. The figures in the table come
-from `rebuild_1`, the best routed database, unless a row names another run.
+from `rebuild_1`, the best routed database with a sign-off run, unless a row
+names another run.
 Timing rests on the typical-only SRAM views, and IR drop on Liberty and 2 mW
 a macro, so those figures are estimates. CI passed on a clean clone of commit
-ae2d5f8 (7 passed, 0 failed, 1,524 s).
+3ca427b (7 passed, 0 failed, 1,430 s).
 
 ## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +12.9 ps over func, shift and capture | rebuild_1 | met (estimate) |
-| hold, every mode, FF | no negative slack | shift at FF: -5.0 ps on 2 of 37,126 endpoints (`scan_in[4]` to its chain's first flop); func and capture met. rebuild_2: shift -46.2 ps at FF, -27.0 ps at SS (`scan_in[14]`) | rebuild_1, rebuild_2 | missed, in `signoff/pending` |
+| hold, every mode, FF | no negative slack | shift at FF: -5.0 ps on 2 of 37,126 endpoints (`scan_in[4]` to its chain's first flop); func and capture met. rebuild_2: shift -46.2 ps at FF, -27.0 ps at SS (`scan_in[14]`). rebuild_4, on the ECO's extraction before its hold step: shift -6.3 ps at FF at `dsp_rst_n`'s removal, no scan input among the misses | rebuild_1, rebuild_2, rebuild_4 | missed, in `signoff/pending` |
 | skew per domain | 80 ps | func: dsp 57.7 / 49.2 ps, pkt 47.0 / 44.6 ps, cfg 3.2 / 2.8 ps; shift: scan_clk 69.8 / 53.6 ps (SS / FF) | rebuild_1, `make check-clocks` | met |
 | insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 276.5 ps, pkt 278.9 ps; capture: dsp 317.3 ps, pkt 326.7 ps (SS), inside the 330 ps aim | rebuild_1, `make check-clocks` | met |
 | port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 21.1 ps (capture), pkt 33.3 ps, scan_clk in shift 35.3 ps (worst of SS and FF over the modes checked) | rebuild_1, `make check-clocks` | met |
@@ -64,7 +72,7 @@ ae2d5f8 (7 passed, 0 failed, 1,524 s).
 | equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation pass on the final netlist | rebuild_1 | met |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
 | size | about 50,000 cells (ceiling 100,000) | 67,154 standard cells after the tree, repair and routing, 4,770 of them hold buffers | rebuild_1 | over the plan, under the ceiling |
-| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour; rebuild_3: 3 h 45 min to the routed database, and an ECO routing pass of over an hour) | rebuild_1, rebuild_2, rebuild_3 | missed |
+| whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour; rebuild_3: 3 h 45 min to the routed database, and an ECO routing pass of over an hour; rebuild_4: 3 h 17 min to the routed database, then an ECO whose routing took about 27 min a pass over the die) | rebuild_1, rebuild_2, rebuild_3, rebuild_4 | missed |
 
 ## Status
 
@@ -112,24 +120,27 @@ Closed:
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open:
-- Hold in shift mode: -5.0 ps at FF on 2 endpoints in `rebuild_1`, -46.2 ps
-  at FF in `rebuild_2` (`signoff/pending`). In `rebuild_3` the ECO's hold
-  step repaired the routed misses (15 buffers, worst hold +5.3 ps on the
-  ECO's own extraction), but its routing was not finished, so no sign-off
-  figure exists for the repair. Shift repair now gives the scan inputs 40 ps
-  more hold margin than the chain links, which cost 31 buffers in a trial of
-  the repair stage; no routed run has it yet.
-- The ECO's detailed routing re-routes the whole die even for 30 nets: its
-  first iteration took 32 minutes and left 1,632 violations in `rebuild_3`.
-  Removing the untouched nets' guides, and marking their wires fixed as well,
-  did not change its pace in two trials (`runs/closure_record.rst`). Until it routes only
-  the changed nets, a `make signoff` with an ECO that changes anything takes
-  over six hours.
+- Hold in shift mode at the ports: -5.0 ps at FF on 2 endpoints in
+  `rebuild_1`, -46.2 ps at FF in `rebuild_2` (`signoff/pending`). With 40 ps
+  more margin at the scan inputs in shift repair, `rebuild_4` left no scan
+  input among the misses, but the reset input `dsp_rst_n` missed removal at
+  its synchronizer by 6.3 ps at FF on the ECO's extraction (its clock 43 ps
+  after the mean arrival that the port's budget counts from). The ECO's hold
+  step repairs it (11 buffers, +5.0 ps on its own extraction); no sign-off
+  figure exists for that repair yet.
+- The ECO's detailed routing passes over the whole die even for a few nets:
+  the router reads the routed nets as already routed and leaves them in
+  place, but each of its first three iterations visits every window (about
+  27 minutes each on 12 threads in `rebuild_4`, 1,607 violations after the
+  first), so an ECO that changes anything takes well over an hour. Removing
+  the untouched nets' guides, and marking their wires fixed as well, did not
+  change its pace (`runs/closure_record.rst`).
 - The run time of `make signoff`: about 5.5 hours in `rebuild_1`, against
-  about five. Detailed routing takes 2.5 to 3 hours on 12 or 14 threads
-  (`runs/closure_record.rst`).
+  about five; `rebuild_4` reached the routed database in 3 h 17 min, and an
+  ECO that routes adds over an hour (`runs/closure_record.rst`).
 - Release 1.0 is not signed off: the release run on `rebuild_2` failed on the
-  shift hold miss.
+  shift hold miss, and the one on `rebuild_4` had not started when its ECO
+  stopped.
 
 Known weaknesses:
 - One mutant survives in sign-off's count, `!restart` in the filter's output
