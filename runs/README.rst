@@ -232,3 +232,6 @@ Records
 ``closure_record.rst``
    Each miss of the first pass fixed in the stage that causes it, the trials
    behind the fixes, and the rebuild from a clean clone.
+
+``release_record.rst``
+   The release runs: how each is made, and what each gave.
