@@ -552,3 +552,27 @@ instead of waiting for the stop and a second sweep.
 ``make signoff`` then ran again in the same clone at commit 9265895. Every
 stage up to routing kept its database, since their inputs are the same by
 content, and the ECO ran again from the routed database.
+Its router ran on 14 threads (``ECO_THREADS=14``, as the route stage). The
+hold steps gave the same repair, and the ECO added 12 cells; 125 pins of
+neighbouring cells joined the changed nets, 113 nets in all. The first
+iteration took 23 min 59 and left 1,734 violations, the second 25 min 37 and
+1,601, and the third stopped again with DRT-1231 on the same pin of
+``u_packetizer.u_pool.g_row\[23\].stamp\[3\]$_DFF_P_``. The retry then worked:
+net ``u_packetizer.frame_time\[3\]`` lost its wires and routing began again
+(pin access 4 min 12; 2,171 violations at half of the first iteration). The
+flop is therefore not within 0.6 um of a new cell in its row, and its pin
+loses its access point for another reason that was not found. Since the
+restarted routing could not end, with the final stage and sign-off after it,
+before the session's end, the ECO was stopped 1 h 24 min after it began.
+
+The ECO on this block thus costs at least three passes of about 25 minutes
+over the die before any marker is repaired, and a DRT-1231 stop repeats them.
+Leaving it nothing to do is the remedy within reach: commit 807c631 puts the
+reset inputs' margin into shift repair, the stage that causes the class.
+
+To read every sign-off group on ``rebuild_4``'s routing, the routed database
+was then signed off without the ECO: in a copy of the build at commit
+9265895, ``5_route.odb`` and its SPEF were copied to the ECO's outputs, as
+the ECO does when it has nothing to change, and ``make signoff`` ran the
+final stage, the views, ``signoff run`` and the own checks. This is not a
+release run, since the ECO's repair is missing from it by hand.
