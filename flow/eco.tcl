@@ -157,7 +157,6 @@ foreach inst $locked {
 # Reroute every net on a new or resized cell, and the port nets
 set added 0
 set resized 0
-set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_before($name)]} {
@@ -167,7 +166,6 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -175,32 +173,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# The signal nets of the cells in the same row within 0.6 um of a new or resized cell are routed again
-# too. Next to a new cell the router can find no access point for such a neighbour's pin on its old wires,
-# and stops with DRT-1231 in its third iteration (run rebuild_4, a flop's D pin), after two passes over
-# the die that a retry then repeats.
-set neighbour_um 0.6
-set reach [expr {round($neighbour_um * [$block getDbUnitsPerMicron])}]
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach changed $changed_boxes {
-    if {[$box xMax] >= [$changed xMin] - $reach && [$box xMin] <= [$changed xMax] + $reach
-        && [$box yMax] > [$changed yMin] && [$box yMin] < [$changed yMax]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend touched_nets $net
-          incr neighbour_nets
-        }
-      }
-      break
-    }
-  }
-}
 set touched_nets [lsort -unique $touched_nets]
-puts "eco: $neighbour_nets pins of neighbouring cells join the nets to reroute"
 
 # Reconnect a pin of each touched net, so that global routing also takes the nets that the hold sessions
 # changed before it started
