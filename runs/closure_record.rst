@@ -568,7 +568,9 @@ before the session's end, the ECO was stopped 1 h 24 min after it began.
 The ECO on this block thus costs at least three passes of about 25 minutes
 over the die before any marker is repaired, and a DRT-1231 stop repeats them.
 Leaving it nothing to do is the remedy within reach: commit 807c631 puts the
-reset inputs' margin into shift repair, the stage that causes the class.
+reset inputs' margin into shift repair, the stage that causes the class. Commit
+a9c8098 takes the neighbour rule out of the ECO again, since it did not
+prevent the stop, and keeps the retry's lookup by the escaped name.
 
 To read every sign-off group on ``rebuild_4``'s routing, the routed database
 was then signed off without the ECO: in a copy of the build at commit
