@@ -578,3 +578,44 @@ was then signed off without the ECO: in a copy of the build at commit
 the ECO does when it has nothing to change, and ``make signoff`` ran the
 final stage, the views, ``signoff run`` and the own checks. This is not a
 release run, since the ECO's repair is missing from it by hand.
+
+Sign-off of rebuild_4's routed database without the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every group of ``signoff run`` passed on this database except ``slack``, and
+``slack`` failed on one item only, the pending row itself: 78 of 79 items
+passed, and ``nothing fails under the pending row whittling_chn:slack: remove
+the row``. The worst slack per mode and corner (ps, sign-off's extraction,
+TNS 0 everywhere):
+
+=======  ======  ======  ======  ======  ======  ======
+mode     setup                   hold
+-------  ----------------------  ----------------------
+\        SS      TT      FF      SS      TT      FF
+=======  ======  ======  ======  ======  ======  ======
+func     +15.2   +160.0  +217.8  +18.7   +10.7   +2.9
+shift    +131.4  +249.4  +315.3  +10.3   +6.5    +2.9
+capture  +15.2   +155.9  +214.3  +18.7   +10.7   +2.9
+=======  ======  ======  ======  ======  ======  ======
+
+Removal at ``u_dsp_reset.stage[0]`` from ``dsp_rst_n`` in shift at FF reads
++3.7 ps in sign-off (data at 281.3 ps, clock at 253.6 ps), where the flow's
+extraction read -6.3 ps (264.8 and 255.1 ps): the flow's extraction is the
+more pessimistic for this port path by about 10 ps, as it was by about 8.5 ps
+at the scan inputs between ``rebuild_3``'s ECO (-13.5 ps) and ``rebuild_1``'s
+sign-off (-5.0 ps) on the same routes. The 40 ps at the scan inputs thus
+closed the class in sign-off, and the ECO's 5 ps margin on the flow's
+extraction asks for a repair that sign-off does not.
+
+Other figures of this run: IR drop 2.83% on VDD and 2.21% on VSS (estimates,
+2 mW a macro); routing, drc (54 of 270 windows), lvs, clocks (27 of 27),
+electrical, parasitics, corners, crossings (20 of 20), equiv, gatesim,
+mutants (96.7% all, 100% control) and the rest passed. Hold buffers by class
+in the final database (``scripts/hold_buffers.tcl``): 4,808 in all, 902
+scan, 704 SRAM, 8 crossing, 355 port and 2,839 functional.
+
+Since sign-off found nothing under the pending slack row, the row is removed
+from ``signoff/pending``: the latest sign-off of the block's routing has no
+slack miss. A second ``signoff run --record`` on the same final database,
+in its own copy with the row removed, was started to read the verdict
+without the row (run ``rebuild_4_noeco``).

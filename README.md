@@ -25,53 +25,49 @@ routed-database ECO stays as `make eco` for what a rebuild leaves.
 Four whole runs of `make signoff` from a clean clone with an empty build
 folder have been made (`runs/closure_record.rst`). Run `rebuild_1` (commit
 f040b68) missed only hold in shift mode at FF, by 5.0 ps on 2 of 37,126
-endpoints. Run `rebuild_2` (commit a64b1bb, shift repair with 20 ps of hold
-margin) was also the release run: `signoff run --release` ran on its build
-beside make's own `signoff run`. Its `slack` group failed on hold in shift,
--46.2 ps at FF, -39.7 ps at TT and -27.0 ps at SS, from `scan_in[14]` to the
-first flop of chain 14, and every other group that reported passed; the machine
-was replaced before either run printed its verdict line. Run `rebuild_3`
-(commit ae2d5f8, shift repair back at 10 ps and the ECO's hold step) routed
-exactly as `rebuild_1` did in 3 h 45 min, and the ECO's hold step repaired the
-shift misses with 15 buffers, but the ECO's detailed routing of those 30 nets
-passed over the whole die like a full routing, so the run was stopped before
-sign-off. Run `rebuild_4` (commit 3ca427b, 40 ps more shift hold margin at
-the scan inputs) routed clean in 3 h 17 min with no scan input among the
-shift hold misses, but the reset input `dsp_rst_n` missed removal by 6.3 ps
-at FF on the ECO's extraction, and the ECO's routing of its 11 hold buffers
-stopped on a pin name that the retry of ae2d5f8 misread. Commit 9265895
-fixes the retry, and `rebuild_4`'s ECO and sign-off then ran again in the
-same build from the routed database (see the run's record for how far it
-got). The block is therefore not signed off, and release 1.0 is not
-signed off. `signoff/pending` lists the miss. The figures in the table come
-from `rebuild_1`, the best routed database with a sign-off run, unless a row
-names another run.
-Timing rests on the typical-only SRAM views, and IR drop on Liberty and 2 mW
-a macro, so those figures are estimates. CI passed on a clean clone of commit
-3ca427b (7 passed, 0 failed, 1,430 s).
+endpoints, at the scan inputs. Run `rebuild_2` (commit a64b1bb, 20 ps of
+shift hold margin everywhere) failed worse at the scan inputs, and run
+`rebuild_3` (commit ae2d5f8) was stopped in the ECO's routing. Run `rebuild_4`
+(commit 3ca427b, 40 ps more shift hold margin at the 16 scan inputs) routed
+clean in 3 h 17 min. Its ECO read removal at the `dsp_rst_n` synchronizer at
+-6.3 ps on the flow's extraction and added 11 hold buffers, but the ECO's
+routing passes over the whole die three times before repairing anything, and
+stopped twice on a flop pin without an access point, so `make signoff` did
+not end within the session. The routed database of `rebuild_4` was then
+signed off without the ECO, as the ECO passes a database through when it has
+nothing to change (run `rebuild_4_noeco`, build at commit 9265895): every
+sign-off group passed and the `slack` group failed only on the pending row,
+since nothing failed under it (the same removal reads +3.7 ps in sign-off).
+The pending slack row is therefore removed. This is not a release: the ECO
+was passed over by hand, so release 1.0 is not signed off, and the block
+awaits a `make signoff` that ends SIGNOFF PASS. The figures in the table come
+from `rebuild_4_noeco` unless a row names another run. Timing rests on the
+typical-only SRAM views, and IR drop on Liberty and 2 mW a macro, so those
+figures are estimates. CI passed on a clean clone of commit 2a8e03b (7
+passed, 0 failed, 1,374 s).
 
 ## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +12.9 ps over func, shift and capture | rebuild_1 | met (estimate) |
-| hold, every mode, FF | no negative slack | shift at FF: -5.0 ps on 2 of 37,126 endpoints (`scan_in[4]` to its chain's first flop); func and capture met. rebuild_2: shift -46.2 ps at FF, -27.0 ps at SS (`scan_in[14]`). rebuild_4, on the ECO's extraction before its hold step: shift -6.3 ps at FF at `dsp_rst_n`'s removal, no scan input among the misses | rebuild_1, rebuild_2, rebuild_4 | missed, in `signoff/pending` |
-| skew per domain | 80 ps | func: dsp 57.7 / 49.2 ps, pkt 47.0 / 44.6 ps, cfg 3.2 / 2.8 ps; shift: scan_clk 69.8 / 53.6 ps (SS / FF) | rebuild_1, `make check-clocks` | met |
-| insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 276.5 ps, pkt 278.9 ps; capture: dsp 317.3 ps, pkt 326.7 ps (SS), inside the 330 ps aim | rebuild_1, `make check-clocks` | met |
-| port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 21.1 ps (capture), pkt 33.3 ps, scan_clk in shift 35.3 ps (worst of SS and FF over the modes checked) | rebuild_1, `make check-clocks` | met |
-| clock tree structure | a tree stage between each clock port and its registers | one buffer between each controller's port and its 7 registers; sign-off's tree items pass | rebuild_1 | met |
-| starting utilization | 54% | 54.3% | rebuild_1, `make check-floorplan` | met |
-| outline | 1.2 tall by 1 wide, die at most 26,351 um2 | core 144.45 x 172.80 um (1.196), die 148.77 x 177.12 um, 26,350 um2, frozen in `flow/whittling_chn/setup.tcl` | rebuild_1 (`goals`, `make check-floorplan`) | met |
-| signal routing | M1 to M7 | M2 to M7: no global overflow, 0 violations in the router's own report, 0 antenna violations; sign-off's routing check passes | rebuild_1 | met |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on sign-off's sample of the die's windows, lvs passes | rebuild_1 | met |
-| SLVT share | at most 35% of cells | 6.8% of 67,154 standard cells | rebuild_1, `make check-vt` | met |
-| static IR drop | 3% per rail | VDD 2.83%, VSS 2.21% | rebuild_1 | met (estimate) |
+| setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +15.2 ps (func and capture at SS), TNS 0 in every mode and corner | rebuild_4_noeco | met (estimate) |
+| hold, every mode, FF | no negative slack | worst +2.9 ps at FF in func, shift and capture, TNS 0; `dsp_rst_n` removal in shift +3.7 ps at FF. Earlier: rebuild_1 shift -5.0 ps at FF (`scan_in[4]`), rebuild_2 shift -46.2 ps at FF (`scan_in[14]`) | rebuild_4_noeco | met (estimate) |
+| skew per domain | 80 ps | func: dsp 58.0 / 49.5 ps, pkt 52.4 / 49.2 ps, cfg 3.3 / 2.7 ps; shift: scan_clk 67.8 / 56.5 ps (SS / FF) | rebuild_4_noeco, `make check-clocks` | met |
+| insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 276.8 ps, pkt 287.1 ps; capture: dsp 317.9 ps, pkt 329.2 ps (SS), inside the 330 ps aim | rebuild_4_noeco, `make check-clocks` | met |
+| port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 21.8 ps (capture), pkt 37.7 ps (capture), scan_clk in shift 38.8 ps (worst of SS and FF over the modes) | rebuild_4_noeco, `make check-clocks` | met |
+| clock tree structure | a tree stage between each clock port and its registers | one buffer between each controller's port and its 7 registers; sign-off's `clocks` group passes 27 of 27 | rebuild_4_noeco | met |
+| starting utilization | 54% | 54.3% | rebuild_1, `make check-floorplan` (the floorplan is unchanged since) | met |
+| outline | 1.2 tall by 1 wide, die at most 26,351 um2 | core 144.45 x 172.80 um (1.196), die 148.77 x 177.12 um, 26,350 um2, frozen in `flow/whittling_chn/setup.tcl` | rebuild_4_noeco (`goals`) | met |
+| signal routing | M1 to M7 | M2 to M7: no global overflow, 0 violations in the router's own report, 0 antenna violations; sign-off's routing check passes | rebuild_4_noeco | met |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on sign-off's sample of the die's windows (54 of 270), lvs passes | rebuild_4_noeco | met |
+| SLVT share | at most 35% of cells | 6.8% of 67,181 standard cells | rebuild_4_noeco, `make check-vt` | met |
+| static IR drop | 3% per rail | VDD 2.83%, VSS 2.21% | rebuild_4_noeco | met (estimate) |
 | controller simulation | two pulses a trigger, none in shift, clean return, switch latency | 242 scenarios pass | rebuild_1, `make check-occ` | met |
-| scan shift | every chain shifts | 16 of 16 chains on the final netlist | rebuild_1, `make check-scan` | met |
-| capture-bus latency | exactly two register stages | 256 of 256 bits on the final netlist | rebuild_1, `make check-capture` | met |
-| equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation pass on the final netlist | rebuild_1 | met |
+| scan shift | every chain shifts | 16 of 16 chains on the final netlist | rebuild_4_noeco, `make check-scan` | met |
+| capture-bus latency | exactly two register stages | 256 of 256 bits on the final netlist | rebuild_4_noeco, `make check-capture` | met |
+| equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation pass on the final netlist | rebuild_4_noeco | met |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
-| size | about 50,000 cells (ceiling 100,000) | 67,154 standard cells after the tree, repair and routing, 4,770 of them hold buffers | rebuild_1 | over the plan, under the ceiling |
+| size | about 50,000 cells (ceiling 100,000) | 67,181 standard cells after the tree, repair and routing, 4,808 of them hold buffers | rebuild_4_noeco | over the plan, under the ceiling |
 | whole `make signoff` | about five hours | 4 h 04 min to the final database, about 5.5 hours in all (rebuild_2: 4 h 30 min to the final database, with CI beside its first hour; rebuild_3: 3 h 45 min to the routed database, and an ECO routing pass of over an hour; rebuild_4: 3 h 17 min to the routed database, then an ECO whose routing took about 27 min a pass over the die) | rebuild_1, rebuild_2, rebuild_3, rebuild_4 | missed |
 
 ## Status
@@ -120,27 +116,28 @@ Closed:
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open:
-- Hold in shift mode at the ports: -5.0 ps at FF on 2 endpoints in
-  `rebuild_1`, -46.2 ps at FF in `rebuild_2` (`signoff/pending`). With 40 ps
-  more margin at the scan inputs in shift repair, `rebuild_4` left no scan
-  input among the misses, but the reset input `dsp_rst_n` missed removal at
-  its synchronizer by 6.3 ps at FF on the ECO's extraction (its clock 43 ps
-  after the mean arrival that the port's budget counts from). The ECO's hold
-  step repairs it (11 buffers, +5.0 ps on its own extraction); no sign-off
-  figure exists for that repair yet.
+- A `make signoff` that ends SIGNOFF PASS from a clean checkout, and with it
+  release 1.0. Commit 807c631 gives the reset inputs the scan inputs' 40 ps
+  in shift repair, so that the ECO's own extraction has nothing to repair and
+  the routed database passes through; no run has it yet.
 - The ECO's detailed routing passes over the whole die even for a few nets:
   the router reads the routed nets as already routed and leaves them in
   place, but each of its first three iterations visits every window (about
-  27 minutes each on 12 threads in `rebuild_4`, 1,607 violations after the
-  first), so an ECO that changes anything takes well over an hour. Removing
-  the untouched nets' guides, and marking their wires fixed as well, did not
-  change its pace (`runs/closure_record.rst`).
+  25 minutes each on 14 threads in `rebuild_4`, 1,734 violations after the
+  first), and in `rebuild_4` it stopped twice in its third iteration with
+  DRT-1231 on `u_packetizer.u_pool.g_row[23].stamp[3]`'s D pin, whose cause
+  was not found; the retry then starts the routing again. Removing the
+  untouched nets' guides, marking their wires fixed, and routing the
+  neighbouring cells' nets again did not change this (`runs/closure_record.rst`).
+- The flow's extraction reads port hold paths in shift about 8 to 10 ps more
+  pessimistic than sign-off's (`rebuild_1` and `rebuild_3`, `rebuild_4`), so
+  the ECO's 5 ps margin can ask for a repair that sign-off does not.
 - The run time of `make signoff`: about 5.5 hours in `rebuild_1`, against
   about five; `rebuild_4` reached the routed database in 3 h 17 min, and an
-  ECO that routes adds over an hour (`runs/closure_record.rst`).
+  ECO that routes adds over an hour.
 - Release 1.0 is not signed off: the release run on `rebuild_2` failed on the
-  shift hold miss, and the one on `rebuild_4` had not started when its ECO
-  stopped.
+  shift hold miss, and the one on `rebuild_4` did not start, since its ECO did
+  not end.
 
 Known weaknesses:
 - One mutant survives in sign-off's count, `!restart` in the filter's output
