@@ -99,7 +99,9 @@ assertion, script or run that covers the case.
      - ``scripts/clock_targets.tcl`` (``make check-clocks``) on the final
        database at SS and FF in every mode. Run ``rebuild_1`` (``make
        signoff`` from a clean clone, routed, extracted, SS): func 276.5 ps
-       (dsp_clk) and 278.9 ps (pkt_clk), capture 317.3 and 326.7 ps.
+       (dsp_clk) and 278.9 ps (pkt_clk), capture 317.3 and 326.7 ps. Run
+       ``rebuild_4_noeco`` (``rebuild_4``'s routed database, signed off
+       without the ECO): func 276.8 and 287.1 ps, capture 317.9 and 329.2 ps.
    * - R10
      - Port registers are held to 44 ps of the mean arrival while the tree is
        planned for 80 ps of skew.
@@ -108,7 +110,9 @@ assertion, script or run that covers the case.
        capture band on its own branch.
      - Sign-off's clocks check and ``scripts/clock_targets.tcl`` on the final
        database. Run ``rebuild_1``: the port-register items pass in every mode
-       and corner, worst spread 21.1 ps (dsp_clk) and 33.3 ps (pkt_clk).
+       and corner, worst spread 21.1 ps (dsp_clk) and 33.3 ps (pkt_clk). Run
+       ``rebuild_4_noeco``: they pass again, worst 21.8 ps (dsp_clk) and
+       37.7 ps (pkt_clk), and sign-off's clocks group passes 27 of 27.
    * - S1
      - After a dsp reset alone, the next PPS loads the old SECONDS value, which
        the cfg domain still holds, and sets time valid with a wrong second.

@@ -202,8 +202,20 @@ views, with a 10% derate on the macros, so they are estimates.
        report
      - 0
      - 0 (router); the ECO's routing of 11 hold buffers left 1,607 after its
-       first iteration (``closure_record.rst``)
+       first iteration and stopped on DRT-1231 twice (``closure_record.rst``)
      - 10,221 (67,084 standard cells after repair)
+   * - rebuild_4_noeco
+     - 9265895 (stages to routing from 3ca427b)
+     - ``rebuild_4``'s routed database through final, views and a whole
+       sign-off run, the ECO passed over by hand; not a release
+     - setup met in every mode, worst +15.2 (func and capture, SS)
+     - 0
+     - met in every mode and corner, worst +2.9 (FF); ``dsp_rst_n`` removal
+       +3.7 in shift at FF
+     - 0
+     - 0 (router), 0 antenna; routing, drc and lvs pass; IR drop 2.83% /
+       2.21%; ``slack`` failed only on the pending row
+     - 67,181 standard cells in the final database
 
 Records
 -------
