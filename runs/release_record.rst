@@ -16,15 +16,24 @@ rebuild_2  a64b1bb    ``slack`` failed in both runs on hold in shift, -46.2
                       ps at FF at ``scan_in[14]``'s first flop; every other
                       group that reported passed; the verdict lines were lost
                       with the machine (``closure_record.rst``)
-rebuild_4  3ca427b,   the ECO stopped on a misread pin name before sign-off,
-           9265895    so the release run did not start; after the fix the
-                      ECO and sign-off ran again in the same build (below)
+rebuild_4  3ca427b,   the ECO stopped before sign-off, first on a misread pin
+           9265895    name, then, after the fix, twice on DRT-1231, so the
+                      release run did not start (below)
 =========  =========  ======================================================
 
 Release run on rebuild_4
 ------------------------
 
 The build's stages up to routing come from commit 3ca427b; commit 9265895
-changes only ``flow/eco.tcl``, so its ECO, final stage, views and sign-off
-ran in the same build, each stage before the ECO keeping its database because
-its inputs are the same by content. The ECO's router ran on 14 threads.
+changes only ``flow/eco.tcl``, so the ECO ran again in the same build, each
+stage before it keeping its database because its inputs are the same by
+content. The ECO's routing on 14 threads stopped again with DRT-1231 in its
+third iteration, and its retry started the routing over, so it could not end
+with the final stage and sign-off within the session and was stopped. The
+release run, set to start with make's own sign-off run, therefore did not
+start: release 1.0 has no verdict from ``rebuild_4``.
+
+The routed database was then signed off without the ECO (run
+``rebuild_4_noeco``, ``closure_record.rst``): every group passed, and
+``slack`` failed only on the pending row, which is now removed. That run
+passed over a stage by hand, so it is not a release run.
