@@ -16,9 +16,11 @@ rebuild_2  a64b1bb    ``slack`` failed in both runs on hold in shift, -46.2
                       ps at FF at ``scan_in[14]``'s first flop; every other
                       group that reported passed; the verdict lines were lost
                       with the machine (``closure_record.rst``)
-rebuild_4  3ca427b,   the ECO stopped before sign-off, first on a misread pin
-           9265895    name, then, after the fix, twice on DRT-1231, so the
-                      release run did not start (below)
+rebuild_4  3ca427b,   the ECO's routing met DRT-1231 on the same pin in both
+           9265895    ECO runs: the first retry misread the pin name, the
+                      second started the routing over, which could not end
+                      in the session, so the release run did not start
+                      (below)
 =========  =========  ======================================================
 
 Release run on rebuild_4

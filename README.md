@@ -32,8 +32,9 @@ shift hold margin everywhere) failed worse at the scan inputs, and run
 clean in 3 h 17 min. Its ECO read removal at the `dsp_rst_n` synchronizer at
 -6.3 ps on the flow's extraction and added 11 hold buffers, but the ECO's
 routing passes over the whole die three times before repairing anything, and
-stopped twice on a flop pin without an access point, so `make signoff` did
-not end within the session. The routed database of `rebuild_4` was then
+in both ECO runs it stopped on a flop pin without an access point (the
+first retry misread the pin's name, the second started the routing over), so
+`make signoff` did not end within the session. The routed database of `rebuild_4` was then
 signed off without the ECO, as the ECO passes a database through when it has
 nothing to change (run `rebuild_4_noeco`, build at commit 9265895): every
 sign-off group passed and the `slack` group failed only on the pending row,
@@ -124,9 +125,9 @@ Open:
   the router reads the routed nets as already routed and leaves them in
   place, but each of its first three iterations visits every window (about
   25 minutes each on 14 threads in `rebuild_4`, 1,734 violations after the
-  first), and in `rebuild_4` it stopped twice in its third iteration with
-  DRT-1231 on `u_packetizer.u_pool.g_row[23].stamp[3]`'s D pin, whose cause
-  was not found; the retry then starts the routing again. Removing the
+  first), and in `rebuild_4` it stopped in its third iteration with
+  DRT-1231 on `u_packetizer.u_pool.g_row[23].stamp[3]`'s D pin in both ECO
+  runs, whose cause was not found; the retry then starts the routing again. Removing the
   untouched nets' guides, marking their wires fixed, and routing the
   neighbouring cells' nets again did not change this (`runs/closure_record.rst`).
 - The flow's extraction reads port hold paths in shift about 8 to 10 ps more
