@@ -156,7 +156,11 @@ Known weaknesses:
 - Gate-level simulation was not run with the random-start bench.
 - The views come from `rebuild_1`'s final database, rewritten with the views
   script of commit 448f79f and read back there (`make check-views` PASS); they
-  are not from a signed-off run (`doc/integration.rst`).
+  are not from a signed-off run (`doc/integration.rst`). The `make signoff`
+  of `rebuild_4_noeco` built the same views from its final database and read
+  them back (`make check-views` PASS, checksums matching), and its pin order
+  equals `doc/whittling_chn_pin_order.txt` line for line; the notes' figures
+  still name `rebuild_1`.
 
 ## Documents
 
