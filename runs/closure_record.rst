@@ -619,3 +619,10 @@ from ``signoff/pending``: the latest sign-off of the block's routing has no
 slack miss. A second ``signoff run --record`` on the same final database,
 in its own copy with the row removed, was started to read the verdict
 without the row (run ``rebuild_4_noeco``).
+
+The first sign-off run ended ``SIGNOFF FAIL whittling_chn (not signed off):
+28 passed; failed: slack``, and ``make signoff`` then ran every own check on
+the same build: the controller simulation, the reset check, the floorplan
+rules, scan shift (16 of 16 chains), the capture bus (256 of 256 bits), the
+SLVT share (6.8% of 67,181 cells), the clock targets and the views' read-back
+all passed, so make failed on the sign-off command alone (rc 2).
