@@ -8,13 +8,15 @@
 #    case analysis is lifted for one repair_design on the extracted wires.
 # 2. Clock slew: each clock leaf driver whose sinks see over 55 ps at TT (sign-off's limit is 60 ps) moves
 #    to the next larger SLVT clock buffer.
-# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing took it under 5 ps, which
-#    covers the difference between this extraction and sign-off's.
+# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing took it under 0 ps. This
+#    extraction reads hold no better than sign-off's: in rebuild_4_noeco the worst func hold at FF was
+#    +2.4 ps here and +2.9 ps in sign-off, and the dsp_rst_n removal check -6.3 ps here and +3.7 ps there.
+#    A margin above zero made the ECO route again for endpoints that sign-off passes.
 set start [clock seconds]
 source flow/$::env(BLOCK)/setup.tcl
 
 set eco_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 0
 set clock_slew_target_ps 55
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
