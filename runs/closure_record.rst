@@ -626,3 +626,17 @@ the same build: the controller simulation, the reset check, the floorplan
 rules, scan shift (16 of 16 chains), the capture bus (256 of 256 bits), the
 SLVT share (6.8% of 67,181 cells), the clock targets and the views' read-back
 all passed, so make failed on the sign-off command alone (rc 2).
+
+The second ``signoff run --record`` on the same final database without the
+row had passed every group up to and including ``slack`` when the machine was
+replaced; its ``faults`` group had not ended, and its verdict line was lost
+with the build folder. No verdict of that run is claimed here.
+
+The ECO's hold margin on the flow's extraction is now 0 ps (commit
+e2c2624). Its 5 ps were meant to cover the difference between this
+extraction and sign-off's, but on ``rebuild_4``'s routing that difference
+runs the safe way: the worst func hold at FF read +2.4 ps in the route
+stage's report and +2.9 ps in sign-off, and the ``dsp_rst_n`` removal -6.3 ps
+against +3.7 ps. With 5 ps the ECO would have routed the die again for
+endpoints that sign-off passes, at about 25 minutes a pass.
+
