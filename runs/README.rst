@@ -216,6 +216,19 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0 (router), 0 antenna; routing, drc and lvs pass; IR drop 2.83% /
        2.21%; ``slack`` failed only on the pending row
      - 67,181 standard cells in the final database
+   * - rebuild_5
+     - e2c2624
+     - ``make signoff`` from a clean clone, 40 ps of extra shift hold margin at
+       the reset inputs as well, the ECO's margin 0 ps; then ``signoff run
+       --release`` on the same build
+     - setup met in every mode, worst +7.4 (func and capture, SS)
+     - 0
+     - met in every mode and corner, worst +3.1 (FF); ``dsp_rst_n`` removal
+       +41.5 in shift at FF; the ECO had nothing to change
+     - 0
+     - 0 (router), 0 antenna; routing, drc and lvs pass; IR drop 2.83% /
+       2.21%; ``SIGNOFF PASS``, 29 passed, and 8 own checks pass
+     - 10,232 (67,200 standard cells in the final database)
 
 Records
 -------

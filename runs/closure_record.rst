@@ -640,3 +640,100 @@ stage's report and +2.9 ps in sign-off, and the ``dsp_rst_n`` removal -6.3 ps
 against +3.7 ps. With 5 ps the ECO would have routed the die again for
 endpoints that sign-off passes, at about 25 minutes a pass.
 
+
+Run rebuild_5
+-------------
+
+``make signoff`` ran from a clean clone of commit e2c2624 with an empty build
+folder, with ``ECO_THREADS=14``: commit 807c631's 40 ps of extra shift hold
+margin at the three reset inputs, and the ECO's hold margin of 0 ps on the
+flow's extraction. ``signoff run --release -j 8`` was set to start on the
+same build once make ended with rc 0 (``release_record.rst``). CI ran on a
+clean clone of commit ed57c8c during the first 12 minutes (7 passed, 0
+failed, 687 s). This session's machine ran each stage in about half of
+``rebuild_4``'s time; the stages' own timers:
+
+=====================  ===============  ===============
+stage                  rebuild_4 (s)    rebuild_5 (s)
+=====================  ===============  ===============
+synthesis and link     130              about 40
+floorplan              123              49
+placement              866              424
+scan stitching         22               11
+clock trees            542              238
+repair func            370              189
+repair shift           273              158
+repair capture         270              136
+repair func (setup)    234              142
+global route, repair   519              228
+detailed route         8,432            3,898
+route (rest)           148              82
+ECO                    did not end      281
+final                  not reached      34
+=====================  ===============  ===============
+
+Shift repair inserted 652 hold buffers (644 in ``rebuild_4``). Detailed
+routing on 14 threads took 1 h 05 min: violations after each iteration were
+7,657, 915, 427, 6 and 0 (iterations of 14 min 15, 22 min 03, 15 min 25,
+9 min 14 and 1 min 33; peak 29.9 GB). Global routing had no overflow, and
+the flow's antenna check found 0 net and 0 pin violations. The route stage's
+own report in func mode: setup +7.4 ps (dsp_clk) and +31.4 ps (pkt_clk) at
+SS, hold +2.4 ps (dsp_clk) and +4.3 ps (pkt_clk) at FF, TNS 0.
+
+The ECO found nothing to change::
+
+   clock slew: 0 of 12176 clock pins over 55 ps at TT, below 0 drivers
+   eco hold: shift mode, worst hold 2.2 ps before repair
+   eco hold: shift mode needs no repair
+   eco hold: capture mode, worst hold 2.4 ps before repair
+   eco hold: capture mode needs no repair
+   eco: func mode, worst hold 2.4 ps before repair
+   eco: 0 cells added, 0 resized, 0 nets to reroute
+   eco: nothing to change, the routed database passes through
+
+The final database was written 1 h 38 min after the start, and ``make
+signoff`` ended with rc 0 after 2 h 25 min (8,725 s)::
+
+   SIGNOFF PASS whittling_chn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   sign-off passed: signoff run and 8 own checks
+
+The worst slack per mode and corner (ps, sign-off's extraction; every slack
+is positive, so TNS is 0 everywhere):
+
+=======  ======  ======  ======  ======  ======  ======
+mode     setup                   hold
+-------  ----------------------  ----------------------
+\        SS      TT      FF      SS      TT      FF
+=======  ======  ======  ======  ======  ======  ======
+func     +7.4    +161.9  +220.0  +17.3   +9.7    +3.1
+shift    +131.5  +250.4  +316.3  +17.3   +9.7    +3.1
+capture  +7.4    +158.2  +216.8  +17.3   +9.7    +3.1
+=======  ======  ======  ======  ======  ======  ======
+
+The worst setup path at SS runs from ``u_pfb.ordered_q[488]`` to
+``u_pfb.partial_q_d[87]``, and the worst hold at FF is a scan link,
+``u_fft.u_stage3.line_i[0][6]`` to ``u_fft.u_stage4.line_i[2][4]``'s SI.
+Removal at ``u_dsp_reset.stage[0]`` from ``dsp_rst_n`` in shift reads
++102.8, +64.4 and +41.5 ps at SS, TT and FF (``rebuild_4_noeco``: +3.7 ps at
+FF): the reset inputs' margin in shift repair closed the class in the stage
+that causes it, and the ECO's extraction read the worst shift hold at +2.2
+ps.
+
+Clock figures (``make check-clocks``, SS / FF): skew in func dsp 53.7 / 46.3
+ps, pkt 49.9 / 47.1 ps, cfg 3.1 / 2.7 ps, and scan_clk in shift 69.2 / 57.5
+ps; insertion at SS in func dsp 273.1 and pkt 286.8 ps, in capture 314.1 and
+328.9 ps; port-register spread dsp 22.4 ps, pkt 35.9 ps (both capture at SS),
+scan_clk in shift 38.6 ps. Sign-off's clocks group passed 27 of 27, with the
+clock-pin slew at TT at most 47.6 ps.
+
+Other figures: 67,200 standard cells, 6.7% SLVT (``make check-vt``); hold
+buffers by class (``scripts/hold_buffers.tcl`` on the final database): 4,823
+in all, 909 scan, 704 SRAM, 12 crossing, 355 port and 2,843 functional; IR
+drop 2.83% on VDD and 2.21% on VSS (estimates, 2 mW a macro); die 26,350 um2;
+drc on 54 of 270 windows, lvs, routing (0 opens, 0 shorts), crossings (20 of
+20), gatesim (24 of 24), mutants (96.7% all, 100% control) and faults (8 of
+8) passed. The own checks: controller simulation 242 passed, reset check
+280 passed, floorplan rules 28 passed, scan shift 16 of 16 chains, capture
+bus 256 of 256 bits, clock targets 36 passed, and the views' read-back
+PASS, with a pin order equal line for line to
+``doc/whittling_chn_pin_order.txt``.
