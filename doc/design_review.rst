@@ -102,6 +102,9 @@ assertion, script or run that covers the case.
        (dsp_clk) and 278.9 ps (pkt_clk), capture 317.3 and 326.7 ps. Run
        ``rebuild_4_noeco`` (``rebuild_4``'s routed database, signed off
        without the ECO): func 276.8 and 287.1 ps, capture 317.9 and 329.2 ps.
+       Run ``rebuild_5`` (``make signoff`` from a clean clone of commit
+       e2c2624, ``SIGNOFF PASS``): func 273.1 and 286.8 ps, capture 314.1 and
+       328.9 ps.
    * - R10
      - Port registers are held to 44 ps of the mean arrival while the tree is
        planned for 80 ps of skew.
@@ -112,7 +115,9 @@ assertion, script or run that covers the case.
        database. Run ``rebuild_1``: the port-register items pass in every mode
        and corner, worst spread 21.1 ps (dsp_clk) and 33.3 ps (pkt_clk). Run
        ``rebuild_4_noeco``: they pass again, worst 21.8 ps (dsp_clk) and
-       37.7 ps (pkt_clk), and sign-off's clocks group passes 27 of 27.
+       37.7 ps (pkt_clk), and sign-off's clocks group passes 27 of 27. Run
+       ``rebuild_5``: worst 22.4 ps (dsp_clk) and 35.9 ps (pkt_clk), clocks
+       27 of 27.
    * - S1
      - After a dsp reset alone, the next PPS loads the old SECONDS value, which
        the cfg domain still holds, and sets time valid with a wrong second.

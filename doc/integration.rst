@@ -7,10 +7,10 @@ column. This note gives what you need to place the block, clock it, feed its
 supplies and read its views. Ports and registers are in ``interface.rst``, and
 the test modes in ``test.rst``.
 
-The block is not signed off. Two whole ``make signoff`` runs from a clean
-checkout, ``rebuild_1`` and ``rebuild_2`` (the release run), fail only on hold
-in shift mode at the scan inputs, by 5.0 and 46.2 ps at FF. The views below
-come from the best routed database, the final database of run ``rebuild_1``.
+The block is signed off: ``make signoff`` from a clean checkout of commit
+e2c2624 with an empty build folder (run ``rebuild_5``) ended ``SIGNOFF
+PASS`` with every own check passing. The views below come from that run's
+final database.
 
 Figures
 -------
@@ -18,8 +18,8 @@ Figures
 Every figure in these notes that a rebuild can change stands in this table,
 with the run that gave it. Runs are listed in ``runs/README.rst``. "views"
 names the views written by ``make views`` from the final database of
-``rebuild_1`` with the scripts of commit 448f79f, and "check-views" their
-read-back by ``make check-views`` at the same commit. Figures that rest on the
+``rebuild_5`` within its ``make signoff`` at commit e2c2624, and
+"check-views" their read-back by ``make check-views`` in the same run. Figures that rest on the
 SRAMs' typical-only views or on the drop analysis's assumed macro power are
 marked as estimates.
 
@@ -32,49 +32,50 @@ marked as estimates.
      - run
    * - outline
      - 148.77 x 177.12 um (26,350 um2), core 144.45 x 172.80 um
-     - ``rebuild_1``
+     - ``rebuild_5``
    * - standard cells
-     - 67,154, of which 6.8% SLVT
-     - ``rebuild_1``
+     - 67,200, of which 6.7% SLVT
+     - ``rebuild_5``
    * - worst setup, every mode, SS, 5% OCV
-     - +12.9 ps (estimate)
-     - ``rebuild_1``
+     - +7.4 ps (estimate)
+     - ``rebuild_5``
    * - worst hold, every mode, FF
-     - -5.0 ps in shift, on 2 endpoints at the scan inputs; func and capture
-       met (estimate)
-     - ``rebuild_1``
+     - +3.1 ps in func, shift and capture (estimate)
+     - ``rebuild_5``
    * - insertion delay, SS, func (capture)
-     - dsp_clk 276.5 (317.3) ps, pkt_clk 278.9 (326.7) ps
-     - ``rebuild_1``, ``make check-clocks``
+     - dsp_clk 273.1 (314.1) ps, pkt_clk 286.8 (328.9) ps
+     - ``rebuild_5``, ``make check-clocks``
    * - skew, SS / FF, func and capture
-     - dsp 57.7 / 49.2 ps, pkt 47.0 / 44.6 ps, cfg 3.2 / 2.8 ps
-     - ``rebuild_1``, ``make check-clocks``
+     - dsp 53.7 / 46.3 ps, pkt 49.9 / 47.1 ps, cfg 3.1 / 2.7 ps
+     - ``rebuild_5``, ``make check-clocks``
    * - register clock arrival in func, early to late (SS)
-     - dsp_clk 205.0 to 235.5 ps, pkt_clk 206.9 to 239.9 ps,
-       cfg_clk 130.2 to 149.7 ps
+     - dsp_clk 205.1 to 236.0 ps, pkt_clk 212.5 to 244.9 ps,
+       cfg_clk 130.4 to 150.0 ps
      - views
    * - register clock arrival in func, early to late (TT)
-     - dsp_clk 159.9 to 183.4 ps, pkt_clk 161.0 to 185.9 ps,
-       cfg_clk 101.2 to 116.2 ps
+     - dsp_clk 160.1 to 183.7 ps, pkt_clk 164.6 to 190.1 ps,
+       cfg_clk 101.3 to 116.3 ps
      - views
    * - register clock arrival in func, early to late (FF)
-     - dsp_clk 135.9 to 155.8 ps, pkt_clk 136.5 to 157.2 ps,
-       cfg_clk 86.0 to 98.5 ps
+     - dsp_clk 136.1 to 155.9 ps, pkt_clk 139.7 to 160.6 ps,
+       cfg_clk 86.1 to 98.6 ps
      - views
    * - static IR drop at 2 mW a macro
      - VDD 2.83%, VSS 2.21% (estimate)
-     - ``rebuild_1``
+     - ``rebuild_5``
    * - power on the bench's workload
      - 98.5 mW (estimate)
-     - ``rebuild_1``
+     - ``rebuild_5``
    * - timing models against the flat block, input setup and hold, largest
        of the three modes
-     - ss +30.2 and +37.0 ps, tt +22.5 and +26.6 ps, ff +18.2 and +21.3 ps
+     - ss +33.8 and +38.5 ps, tt -30.6 and +27.7 ps, ff -22.3 and +22.6 ps
+       (each the largest difference by size; the negative ones are input
+       setup in shift)
      - check-views
    * - timing models against the flat block, output setup and hold, largest
        of the three modes
-     - ss -31.9 and +179.0 ps, tt -20.6 and +130.0 ps, ff -13.1 and
-       +102.5 ps (output hold: ``axis_tvalid`` in func)
+     - ss -22.7 and +180.2 ps, tt -16.1 and +131.2 ps, ff -12.0 and
+       +103.7 ps (output hold: ``axis_tvalid`` in func)
      - check-views
 
 A difference in the last two rows is the largest of a port's slack through
@@ -88,7 +89,8 @@ Every signal pin sits on the die edge, on M4 on the west and east edges and on
 M5 on the south and north edges. ``whittling_chn_pin_order.txt`` among the
 views gives each pin's edge, layer, position and order. A copy written from
 ``rebuild_1``'s final database is kept as ``doc/whittling_chn_pin_order.txt``.
-The floorplan places the pins, so ``rebuild_2`` gave the same table.
+The floorplan places the pins, so ``rebuild_2`` gave the same table, and
+``rebuild_5``'s views hold a table equal to it line for line.
 
 ======  =====  ====  ==============================================================
 edge    layer  pins  signals
@@ -213,9 +215,10 @@ written from that database as it stands, and nothing is rebuilt, for example
 The SRAM cells in the GDS are empty because the kit's memories have abstract
 views only. Merge their layouts, where you have them, before DRC and LVS. The
 three SPEF files differ only in their date line, because the kit has one set
-of extraction rules. They leave 1,216 driver pins without parasitics, all of
-them outputs that drive nothing (the tree builder's dummy loads and unread SRAM
-data bits).
+of extraction rules. They leave 1,214 driver pins without parasitics in
+``rebuild_5``; the 1,216 of ``rebuild_1`` were all outputs that drive nothing
+(the tree builder's dummy loads and unread SRAM data bits), and those of
+``rebuild_5`` were not listed one by one.
 
 Corners and modes
 ~~~~~~~~~~~~~~~~~
@@ -309,18 +312,16 @@ The results of the last read-back are under Figures.
 Known weaknesses
 ----------------
 
-- The block is not signed off: hold in shift mode misses at the scan inputs
-  (``signoff/pending``). Each miss is a scan input's path to the first flop of
-  its chain, whose clock arrives later than the register that the scan inputs'
-  budget counts from.
-- The views come from ``rebuild_1``, whose database the current scripts would
-  not rebuild exactly, since repair, the ECO and the route thread count have
-  changed since commit f040b68. ``make signoff`` rebuilds every stage and the
-  views.
+- Hold at FF is met by +3.1 ps, and setup at SS by +7.4 ps. Flat timing of
+  the chip can read hold inside the block a few ps worse than the block's own
+  sign-off, so time the block's ports flat and keep the chip's own margin.
 - The register bridge needs a target clock of at least twice the cfg clock,
   which holds in func mode but not for capture pulses.
 - Every timing figure rests on typical-only SRAM views, and the drop analysis
   on 2 mW a macro, so both are estimates.
 - The models read optimistic at the inputs and, in hold, at the outputs, by the
-  figures above. In shift mode the models' input setup reads up to 32.6 ps
-  pessimistic at SS.
+  figures above. In shift mode the models' input setup reads up to 30.6 ps
+  pessimistic at TT and 22.3 ps at FF.
+- An ECO that must add cells to the routed block costs over an hour of
+  detailed routing, since the router's first iterations pass over the whole
+  die (``runs/closure_record.rst``).

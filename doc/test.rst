@@ -102,6 +102,9 @@ controllers and the cfg clock switch for an ``SDFHx1`` scan flop, and stitches
 order from ``scan_in``, is ``build/whittling_chn/reports/scan_chains.txt``.
 The figures below are read from that list for the final database of run
 ``rebuild_1``, where the tree stage orders each run of flops leaf by leaf.
+In the signed-off run ``rebuild_5`` the chain lengths and the lockup latches
+are the same (``make check-scan``: 16 of 16 chains shift); its domain counts
+per chain were not read.
 
 =======  ============  ============  =====  ================  =====================
 chain    from          to            flops  domains           lockup latch
@@ -149,7 +152,9 @@ The testbench also fails on an unknown level at ``clk_out``, a high or low
 phase shorter than 40% of the functional period, a functional edge during
 shift, and a ``scan_clk`` edge outside shift. It was run on a clean checkout of commit 28abc74, and
 reported ``[occ dsp] 121 passed, 0 failed`` and ``[occ pkt] 121 passed, 0
-failed`` (242 passed, 0 failed). Sign-off run ``signoff_3`` confirmed that the
+failed`` (242 passed, 0 failed), and again within ``make signoff`` of run
+``rebuild_5`` (commit e2c2624), 242 passed, 0 failed. Sign-off runs
+``signoff_3`` and ``rebuild_5`` confirmed that the
 planted faults ``tests/faults/occ_three_pulses.patch`` (three pulses) and
 ``tests/faults/occ_no_latch.patch`` (``scan_en`` taken without the latch) make
 it fail.
