@@ -3,8 +3,10 @@ Release runs
 
 Release 1.0 is made by ``make signoff`` from a clean clone of the release
 commit with an empty build folder, and ``signoff run
-signoff/whittling_chn.toml --release`` on the same build, started as soon as
-make's own sign-off run begins (``-j 5``, into ``build/signoff/release``).
+signoff/whittling_chn.toml --release`` on the same build, into
+``build/signoff/release`` (for ``rebuild_2`` and ``rebuild_4`` set to start
+beside make's own sign-off run with ``-j 5``; for ``rebuild_5`` after make
+ended with rc 0, with ``-j 8``).
 Both must pass, with every own check that ``make signoff`` runs after the
 sign-off command. Figures rest on the typical-only SRAM views, so the timing
 and IR drop figures are estimates.
@@ -20,6 +22,11 @@ rebuild_4  3ca427b,   the ECO's routing met DRT-1231 on the same pin in both
            9265895    ECO runs: the first retry misread the pin name, the
                       second started the routing over, which could not end
                       in the session, so the release run did not start
+                      (below)
+rebuild_5  e2c2624    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
+                      29 passed`` with all 8 own checks (rc 0); ``signoff
+                      run --release`` on the same build ended ``SIGNOFF
+                      PASS whittling_chn: 30 passed`` (rc 0): release 1.0
                       (below)
 =========  =========  ======================================================
 
@@ -39,3 +46,32 @@ The routed database was then signed off without the ECO (run
 ``rebuild_4_noeco``, ``closure_record.rst``): every group passed, and
 ``slack`` failed only on the pending row, which is now removed. That run
 passed over a stage by hand, so it is not a release run.
+
+Release run on rebuild_5: release 1.0
+-------------------------------------
+
+``make signoff`` ran from a clean clone of commit e2c2624 with an empty build
+folder and ended with rc 0 after 2 h 25 min: ``SIGNOFF PASS whittling_chn: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record``, then the
+controller simulation, the reset check, the floorplan rules, scan shift, the
+capture-bus latency check (256 of 256 bits through exactly two flops), the
+SLVT share, the clock targets and the views' read-back, all passing
+(``sign-off passed: signoff run and 8 own checks``). The ECO had nothing to
+change and passed the routed database through.
+
+``signoff run signoff/whittling_chn.toml --release -j 8 --out
+build/signoff/release`` then ran on the same build, started when make
+ended with rc 0, and ended with rc 0 after 37 min::
+
+   SIGNOFF PASS whittling_chn: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``record`` group compared 16 figures with ``runs/signoff.csv`` as
+written by make's own sign-off run (16 of 16 passed), and ``lock``, ``slack``
+(78 of 78), ``clocks`` (27 of 27), ``mutants``, ``faults`` (8 of 8) and every
+other group passed. N/A: ``frozen`` (the configuration freezes nothing),
+``antenna`` (the kit has no antenna rules), ``rebuilt`` (no rebuilt view is
+listed) and ``levels`` (no macro is a hardened block). Release 1.0 is the
+build of commit e2c2624; the figures are in ``closure_record.rst`` (run
+``rebuild_5``), and timing and IR drop rest on the typical-only SRAM views
+and 2 mW a macro, so they are estimates.
+
