@@ -737,3 +737,33 @@ drc on 54 of 270 windows, lvs, routing (0 opens, 0 shorts), crossings (20 of
 bus 256 of 256 bits, clock targets 36 passed, and the views' read-back
 PASS, with a pin order equal line for line to
 ``doc/whittling_chn_pin_order.txt``.
+
+ECO routing trial on rebuild_5's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure what an ECO that must route costs on this machine, the ECO of
+commit e2c2624 ran in a scratch copy on ``rebuild_5``'s routed database with
+its hold margin set back to 5 ps and a DRC report after each router
+iteration (``-drc_report_iter_step 1``), 14 threads. This was a trial only;
+no committed file changed. Its hold step added 9 hold buffers in shift (18
+nets to route), and legalization moved only those 9 cells (largest move 0.8
+um). The router stopped twice on DRT-1231, on
+``u_packetizer.u_pool.g_row[26].stamp[3]``'s SE and on
+``g_row[23].stamp[3]``'s D (the pin of ``rebuild_4``), and the retry took
+each net's wires away and routed again. The last routing left 2,096
+violations after its first iteration and the same 2,096 after each of 64
+iterations (49 min), and the stage then wrote its database and ended with
+rc 0 after 97 min (5,794 s).
+
+The first iteration's report holds 3,654 Metal Spacing markers (2,376 on M1,
+1,290 on M2, 4 on M3), 2,078 of them against VSS or VDD; the signal side is
+a clock balance net in 2,543 (1,837 of pkt_clk, 706 of dsp_clk). These are
+the class that the route stage cleared by padding the balance buffers, and
+they appear here although none of those buffers moved; their cause in the
+ECO's routing was not found.
+
+Two faults follow, both on the ECO's routing path, which ``rebuild_5`` did
+not take: the ECO ends with rc 0 although its routing left violations, so
+``make eco`` would pass such a database on to sign-off; and routing a few
+changed nets costs over an hour and does not converge on this block. Both
+stand in the README's weaknesses.

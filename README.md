@@ -121,13 +121,16 @@ Open:
   stand.
 
 Known weaknesses:
-- The ECO's detailed routing passes over the whole die even for a few nets:
-  each of the router's first three iterations visits every window (about 25
-  minutes each on 14 threads in `rebuild_4`, on an earlier session's machine), and in
-  `rebuild_4` it stopped in its third iteration with DRT-1231 on
-  `u_packetizer.u_pool.g_row[23].stamp[3]`'s D pin, whose cause was not
-  found. `rebuild_5` did not exercise it, since the ECO had nothing to change.
-  An ECO that must add cells on this block therefore costs over an hour.
+- The ECO's routing path is faulty, though `rebuild_5` did not take it (the
+  ECO had nothing to change). A trial on `rebuild_5`'s routed database with
+  9 forced hold buffers (`runs/closure_record.rst`) met DRT-1231 twice,
+  then left 2,096 violations (M1 and M2 spacing, mostly clock balance nets
+  against the rails) unchanged through 64 iterations, and the stage still
+  ended with rc 0 after 97 min. So `make eco` does not fail on a routing
+  that leaves violations, and an ECO that must add cells to this block costs
+  over an hour and does not converge; the cause of those markers was not
+  found. In `rebuild_4` the same path took about 25 minutes a pass over the
+  die on an earlier session's machine.
 - Hold at FF is met by +3.1 ps, a small margin; the block's ports are best
   timed flat at the chip's level (`doc/integration.rst`).
 - The ECO judges hold on the flow's extraction, which read hold 0.5 to 10 ps
