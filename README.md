@@ -116,9 +116,12 @@ Closed:
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 Open:
-- Nothing that issues 9 and 10 ask for. `signoff/pending` is empty, and no
-  locked limit was found to misstate the requirements. The weaknesses below
-  stand.
+- The ECO's routing (issue 9): it must re-route only the nets it changed and
+  not pass over the block for 85 minutes, and a trial shows it does neither
+  and ends rc 0 with violations left (first weakness below). The release run
+  did not take that path.
+- `signoff/pending` is empty, and no locked limit was found to misstate the
+  requirements. The weaknesses below stand.
 
 Known weaknesses:
 - The ECO's routing path is faulty, though `rebuild_5` did not take it (the
