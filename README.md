@@ -38,9 +38,9 @@ folder have been made (`runs/closure_record.rst`). `rebuild_1` and
 `rebuild_5` (commit e2c2624) passed. The figures in the table come from
 `rebuild_5` unless a row names another run. Timing rests on the
 typical-only SRAM views, and IR drop on Liberty and 2 mW a macro, so those
-figures are estimates. CI passed on a clean clone of commit ed57c8c, from an
+figures are estimates. CI passed on a clean clone of commit 1e78da2, from an
 environment with only `PATH` set and an empty `HOME` (7 passed, 0 failed,
-687 s).
+847 s).
 
 ## Targets
 
