@@ -138,9 +138,9 @@ $(BUILD)/final.inputs: FORCE $(BUILD)/5_3_eco.odb
 $(BUILD)/6_final.gds: $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-# Hand-off views: abstract, GDS, netlist and pin order, with a timing model and SDC for each mode and corner
-# and SPEF for each corner. Given VIEWS_ODB, the views are written afresh from that database as it stands,
-# and nothing is rebuilt.
+# Hand-off views: abstract, GDS, netlist and pin order, with a timing model, a hold view and SDC for each
+# mode and corner, and SPEF for each corner. Given VIEWS_ODB, the views are written afresh from that
+# database as it stands, and nothing is rebuilt.
 .PHONY: views view-sessions check-views check-view-sdc
 VIEW_CORNERS := ss tt ff
 ifeq ($(origin VIEWS_ODB),undefined)

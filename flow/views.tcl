@@ -187,6 +187,81 @@ close $handle
 write_timing_model -library_name $name -cell_name $design_name $views_dir/$name.lib
 report_stage_time "timing model $name" $start
 
+# write_timing_model builds each clock-to-output table from the late arrival at the port alone, and
+# without the block's derates, so hold at the outputs reads optimistic through the model. The hold view is
+# the same model with every such table moved by the early arrival less the late one. The early arrival
+# is the block's own, derated as its hold is timed, and the late one is taken as write_timing_model
+# takes it, with the derates unset. Both count from the registers alone: OpenSTA can't unset an input
+# delay with a reference pin, so paths from the inputs are told apart by their tags, which name no
+# launching clock pin.
+set arrivals {}
+foreach side {min max} {
+  if {$side eq "max"} {
+    unset_timing_derate
+  }
+  sta::worst_slack_cmd $side
+  foreach port [all_outputs] {
+    set port_name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) (\^|v) clk_src \S+ crpr_pin (\S+) } [$path tag] -> clock edge launch] || $launch eq "null"} {
+          continue
+        }
+        set key [list $port_name [get_full_name [get_property [get_clocks $clock] sources]] $edge $transition]
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $arrivals $key $side]} {
+          set known [dict get $arrivals $key $side]
+          set arrival [expr {$side eq "min" ? min($known, $arrival) : max($known, $arrival)}]
+        }
+        dict set arrivals $key $side $arrival
+      }
+      $paths finish
+    }
+  }
+}
+
+# Copy the model, moving each clock-to-output delay table by its port's early less late arrival
+set handle [open $views_dir/$name.lib]
+set model [split [read $handle] \n]
+close $handle
+set lines {}
+set pin ""
+set related ""
+set type ""
+set table ""
+set moved 0
+set largest 0.0
+foreach line $model {
+  if {[regexp {^library \((\S+)\) \{} $line]} {
+    set line "library (${name}_hold) \{"
+  } elseif {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "(.+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\(\S*\) \{} $line -> table]} {
+  } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")(.*)("\);)$} $line -> head values tail]} {
+    set key [list $pin $related [dict get {rising_edge ^ falling_edge v} $type] [string range $table 5 end]]
+    if {![dict exists $arrivals $key min] || ![dict exists $arrivals $key max]} {
+      error "views: no early and late arrival at $pin from $related ($type, $table)"
+    }
+    set shift [expr {[dict get $arrivals $key min] - [dict get $arrivals $key max]}]
+    set largest [expr {min($largest, $shift)}]
+    set line $head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]$tail
+    incr moved
+  }
+  lappend lines $line
+}
+set handle [open $views_dir/${name}_hold.lib w]
+puts -nonewline $handle [join $lines \n]
+close $handle
+puts [format "views: %s_hold.lib written, %d clock-to-output tables moved by up to %.1f ps" $name $moved $largest]
+report_stage_time "hold view $name" $start
+
 # Write the abstract and netlist once, with the main mode at the slow corner. The netlist leaves out
 # the taps, fill and decaps, which have no Liberty view and would be black boxes at the chip's level.
 if {$mode eq "func" && $corner eq "ss"} {
