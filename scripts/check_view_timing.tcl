@@ -7,16 +7,18 @@ set work_dir $::env(CHECK_DIR)
 set name ${design_name}_${mode}_$corner
 file mkdir $work_dir
 
-# A port's slack through the model may differ from the flat block's by this much. OpenSTA's models read
-# 10 to 40 ps optimistic at the inputs against the extracted block, in setup and in hold alike.
+# A port's slack through the model may differ from the flat block's by this much, at the inputs and the
+# outputs, in setup and in hold alike. OpenSTA's models read 10 to 40 ps optimistic at the inputs
+# against the extracted block.
 set tolerance_ps 45.0
 
 # The resets reach recovery and removal checks, and in test mode pkt_rst_n reaches axis_tvalid through
 # logic alone, which a model gives one delay table. Their slacks are reported and not compared.
 set asynchronous_ports {dsp_rst_n pkt_rst_n cfg_rst_n}
 
-# Read the kit and the block's abstract, then the corner's cells and the block's model
-puts "views: reading $views_dir/$design_name.lef and $views_dir/$name.lib"
+# Read the kit and the block's abstract, then the corner's cells, the block's model for setup and its
+# hold view for hold, as a chip's timer reads a late and an early library
+puts "views: reading $views_dir/$design_name.lef, $views_dir/$name.lib and $views_dir/${name}_hold.lib"
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -26,7 +28,8 @@ suppress_message STA 1212
 foreach lib [platform_libs [dict get {ss SS tt TT ff FF} $corner]] {
   read_liberty $lib
 }
-read_liberty $views_dir/$name.lib
+read_liberty -max $views_dir/$name.lib
+read_liberty -min $views_dir/${name}_hold.lib
 
 # Compare the abstract's pins with the model's ports
 set master [[ord::get_db] findMaster $design_name]
@@ -42,14 +45,27 @@ foreach mterm [$master getMTerms] {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
-set lib_cell [get_lib_cells $name/$design_name]
-set lib_pins {}
-foreach pin [get_lib_pins -of_objects $lib_cell] {
-  if {![$pin is_bus] && [get_full_name $pin] ni $supplies} {
-    dict set lib_pins [get_full_name $pin] [get_property $pin direction]
+set faults {}
+foreach library [list $name ${name}_hold] {
+  set lib_cell [get_lib_cells $library/$design_name]
+  set pins {}
+  foreach pin [get_lib_pins -of_objects $lib_cell] {
+    if {![$pin is_bus] && [get_full_name $pin] ni $supplies} {
+      dict set pins [get_full_name $pin] [get_property $pin direction]
+    }
+  }
+  set arcs {}
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    dict incr arcs [$arc_set role]
+  }
+  puts "views: $library arcs [join [lmap {role count} $arcs { string cat "$role $count" }] ", "]"
+  if {$library eq $name} {
+    set lib_pins $pins
+    set model_arcs $arcs
+  } elseif {$pins ne $lib_pins || $arcs ne $model_arcs} {
+    lappend faults "${name}_hold.lib has other pins or arcs than $name.lib"
   }
 }
-set faults {}
 dict for {pin direction} $lef_pins {
   if {![dict exists $lib_pins $pin]} {
     lappend faults "$pin is in the LEF but not in the model"
@@ -117,12 +133,7 @@ close $handle
 read_sdc $top_sdc
 puts "views: [llength $kept] constraints of $name.sdc applied at the top, $dropped derates and commands on the block's inner objects left out"
 
-# Report the model's arcs and the top's worst slack
-set arcs {}
-foreach arc_set [$lib_cell timing_arc_sets] {
-  dict incr arcs [$arc_set role]
-}
-puts "views: model arcs [join [lmap {role count} $arcs { string cat "$role $count" }] ", "]"
+# Report the top's worst slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -144,9 +155,7 @@ foreach line $kept {
   }
 }
 
-# Compare each port's worst slack through the model with the flat block's. A model holds one
-# clock-to-output table, the late one, so hold at the outputs reads optimistic through it and is
-# reported without a bound.
+# Compare each port's worst slack through the model and hold view with the flat block's
 set handle [open $views_dir/${name}_ports.txt]
 set compared 0
 set largest {}
@@ -177,11 +186,9 @@ foreach line [split [read $handle] \n] {
     if {![dict exists $largest $kind] || abs($difference) > abs([dict get $largest $kind])} {
       dict set largest $kind $difference
     }
-    if {$kind ne "output hold"} {
-      incr compared
-      if {abs($difference) > $tolerance_ps} {
-        lappend faults [format "%s %s: block %.1f ps, model %.1f ps" $port $check $block_slack $model_slack]
-      }
+    incr compared
+    if {abs($difference) > $tolerance_ps} {
+      lappend faults [format "%s %s: block %.1f ps, model %.1f ps" $port $check $block_slack $model_slack]
     }
     set key [list $base $side]
     if {![dict exists $groups $key] || $model_slack < [lindex [dict get $groups $key] 1]} {
@@ -199,7 +206,7 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "%-12s %-6s %10.1f %10.1f %10.1f" $base [dict get {max setup min hold} $side] $block_slack $model_slack [expr {$model_slack - $block_slack}]]
 }
 dict for {kind difference} $largest {
-  puts [format "views: %s slack, model less block, up to %+.1f ps%s" $kind $difference [expr {$kind eq "output hold" ? " (not bounded)" : ""}]]
+  puts [format "views: %s slack, model less block, up to %+.1f ps" $kind $difference]
 }
 puts "views: [dict size $bounded] bounded ports not compared: [lsort -dictionary [dict keys $bounded]]"
 foreach port $asynchronous_ports {
