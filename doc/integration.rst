@@ -66,21 +66,21 @@ marked as estimates.
    * - power on the bench's workload
      - 98.5 mW (estimate)
      - ``rebuild_5``
-   * - timing models against the flat block, input setup and hold, largest
-       of the three modes
-     - ss +33.8 and +38.5 ps, tt -30.6 and +27.7 ps, ff -22.3 and +22.6 ps
+   * - timing models and hold views against the flat block, input setup and
+       hold, largest of the three modes
+     - ss +33.8 and +38.5 ps, tt -30.4 and +27.8 ps, ff -22.2 and +22.6 ps
        (each the largest difference by size; the negative ones are input
        setup in shift)
-     - check-views
-   * - timing models against the flat block, output setup and hold, largest
-       of the three modes
-     - ss -22.7 and +180.2 ps, tt -16.1 and +131.2 ps, ff -12.0 and
-       +103.7 ps (output hold: ``axis_tvalid`` in func)
-     - check-views
+     - ``make views`` and ``make check-views`` with ``VIEWS_ODB`` on
+       ``rebuild_7``'s final database
+   * - timing models and hold views against the flat block, output setup and
+       hold, largest of the three modes
+     - ss -22.7 and +34.0 ps, tt -16.1 and +21.2 ps, ff -12.0 and +15.5 ps
+     - as above
 
 A difference in the last two rows is the largest of a port's slack through
-the model less its slack in the extracted block, so a positive figure means
-that the model reads optimistic there.
+the model and its hold view less its slack in the extracted block, so a
+positive figure means that the views read optimistic there.
 
 Placement in the channelizer column
 -----------------------------------
@@ -202,6 +202,9 @@ written from that database as it stands, and nothing is rebuilt, for example
        ``scripts/pin_order.py``
    * - ``whittling_chn_MODE_CORNER.lib``
      - timing model of one mode at one corner
+   * - ``whittling_chn_MODE_CORNER_hold.lib``
+     - hold view of that model, with its clock-to-output arcs at the block's
+       early arrival
    * - ``whittling_chn_MODE_CORNER.sdc``
      - constraints of that mode, with its port delays at that corner as numbers
    * - ``whittling_chn_MODE_CORNER_ports.txt``
@@ -243,9 +246,9 @@ Each model gives setup and hold arcs from every input to the clock that
 captures it, clock-to-output arcs, the earliest and latest clock-tree latency
 from each clock port, and the pin capacitances. In func and capture the resets
 and ``pps`` have setup arcs only, because the block takes them through
-synchronizers and times no hold on them. The arcs were computed with the
-block's 5% derates in place, so apply your own derates to the models as to any
-cell, and not the block's again.
+synchronizers and times no hold on them. OpenSTA's ``write_timing_model``
+unsets the block's derates while it computes the arcs, so the model holds no
+derate. Apply your own derates to the models as to any cell.
 
 The clock ports were characterized without a driver, because a timing model
 counts a driving cell on the clock port in every arc of that clock (24 to 29 ps
@@ -257,14 +260,30 @@ register arrival of that corner added to an input delay and taken from an
 output delay. Each file states the arrivals it used in its header. It sources
 no file and names no path, which ``make views`` checks with a grep.
 
-A model holds one clock-to-output table, the late one, so hold at the block's
-outputs reads optimistic through it (see Figures). Time hold at those ports
-flat, with the netlist, the SPEF and the SDC of the fast corner, or add that
-difference as margin. The model's input arcs read optimistic too, in setup and
-in hold, by the figures given, which lie within the 45 ps that the read-back
-allows. The resets are not compared, because they reach recovery and removal
-checks, and in test mode ``pkt_rst_n`` reaches ``axis_tvalid`` through logic
-alone.
+``write_timing_model`` gives each output one clock-to-output table, built from
+the latest arrival at the port, and a timer reads that table for hold as well.
+Hold at the outputs would then read up to 180 ps optimistic (``axis_tvalid`` in
+func at ss), so every model comes with a hold view. The hold view is a copy of
+the model in which each clock-to-output table is moved by the block's earliest
+arrival at that port less its latest, for each clock edge and each output
+edge. The earliest arrival is taken as the block times hold, with its early
+derate of 0.95, and the latest as ``write_timing_model`` takes it, without
+derates. Read the model as the late library and the hold view as the early one
+of the same corner::
+
+   read_liberty -max whittling_chn_func_ff.lib
+   read_liberty -min whittling_chn_func_ff_hold.lib
+
+The two files give the same input arcs, clock-tree latencies and pin
+capacitances. Because the hold view's clock-to-output arcs hold the block's
+early derate already, an early derate of your own on them makes hold at the
+outputs a few percent pessimistic.
+
+Through the model and its hold view, every port's setup and hold slack lies
+within the 45 ps of the flat block's that the read-back allows (see Figures),
+and most differences are optimistic. The resets are not compared, because they
+reach recovery and removal checks, and in test mode ``pkt_rst_n`` reaches
+``axis_tvalid`` through logic alone.
 
 Every SRAM has one timing view, typical at 0.7 V and 25 C, which the block's
 timing uses at every corner with a 10% derate. Every slack of the block, and
@@ -292,11 +311,11 @@ check fails. Set ``VIEWS_DIR`` to check another folder.
      - no ``source``, reference pin or path of the build machine in any SDC
    * - ``scripts/check_view_timing.tcl``
      - OpenROAD
-     - for each mode and corner, the LEF and the model link as one instance in a
-       generated top, their pins agree, and each port's setup slack and each
-       input's hold slack through the model lie within 45 ps of the flat
-       block's, outside the resets and the ports that the SDC bounds by
-       ``set_max_delay``
+     - for each mode and corner, the LEF, the model and its hold view link as
+       one instance in a generated top, read as the late and the early library,
+       their pins and arcs agree, and each port's setup and hold slack through
+       them lies within 45 ps of the flat block's, outside the resets and the
+       ports that the SDC bounds by ``set_max_delay``
    * - ``scripts/check_view_netlist.tcl``
      - OpenSTA (``sta``)
      - the netlist links with the kit's Liberty, the SPEF annotates it, and with
@@ -320,9 +339,19 @@ Known weaknesses
   which holds in func mode but not for capture pulses.
 - Every timing figure rests on typical-only SRAM views, and the drop analysis
   on 2 mW a macro, so both are estimates.
-- The models read optimistic at the inputs and, in hold, at the outputs, by the
-  figures above. In shift mode the models' input setup reads up to 30.6 ps
-  pessimistic at TT and 22.3 ps at FF.
+- The models read optimistic at the inputs, and the hold views at the outputs,
+  by the figures above. In shift mode the models' input setup reads up to
+  30.4 ps pessimistic at TT and 22.2 ps at FF.
+- A model's clock-to-output table, taken back to zero load, equals the block's
+  late arrival with the SDC's 10 fF already on the port (within 4.5 ps over the
+  744 tables of func and shift at FF), so at a 10 fF load that load's delay is
+  counted twice, about 14 ps on ``axis_tvalid`` at FF. In setup this makes up
+  for the derate that the model leaves out. The hold view holds the early
+  derate, so there it stays, and it is most of the remaining optimism in hold
+  at the outputs.
+- The hold view keeps the late delay of the one combinational arc, from
+  ``pkt_rst_n`` to ``axis_tvalid`` in shift and capture, so hold on that arc
+  reads optimistic. The read-back does not compare the resets.
 - An ECO on the routed block (``make eco``) routes only the nets that it
   changed, in the router's incremental mode, and stops if violations are
   left. Its first two routing steps still pass over the whole die: 9 hold
