@@ -99,14 +99,15 @@ address     name                access  domain  reset       content
                                                             [8] DSP_IN_RESET,
                                                             [9] PKT_IN_RESET (live, RO)
 0x0003      SCRATCH             RW      cfg     0           free for software
-0x1000      DSP_STATUS          RO      dsp                 [0] COEF_SET_ACTIVE,
+0x1000      DSP_STATUS          RW1C    dsp                 [0] COEF_SET_ACTIVE,
                                                             [1] COEF_SWAP_PENDING,
                                                             [2] MAP_SET_ACTIVE,
                                                             [3] MAP_SWAP_PENDING,
                                                             [4] TIME_VALID,
                                                             [5] SECONDS_LOAD_PENDING,
-                                                            [6] FIFO_OVERFLOW (sticky),
                                                             [7] ENABLED (as seen by dsp)
+                                                            (live, RO);
+                                                            [6] FIFO_OVERFLOW (sticky)
 0x1001      SCALE               RW      dsp     8           [3:0] right shift of FFT output
 0x1002      SECONDS             RW      dsp     0           write: seconds for the next PPS;
                                                             read: current seconds
@@ -131,6 +132,15 @@ An access to an unmapped address, a write to a read-only register, and a read of
 a write-only register end with ``reg_err`` and no effect. After power-up both
 sticky bits of RESET_STATUS read 1, because every domain starts in reset. Writes to RW1C bits
 clear the bits written as 1.
+
+FIFO_OVERFLOW is set when the merge switch finds the FIFO full (``plan.rst``,
+"Overflow"). This can happen only while the packetizer does not read the
+FIFO, for example with ``pkt_clk`` stopped. A write to DSP_STATUS is accepted
+whatever its data. It clears FIFO_OVERFLOW if bit 6 of the written word is 1,
+and the other bits of the word are ignored.
+
+In release 1.0, FIFO_OVERFLOW stays set until a dsp reset, and DSP_STATUS is
+read-only, so a write to it ends with ``reg_err`` and no effect.
 
 Requests that meet
 ------------------
@@ -160,6 +170,9 @@ dsp reset                                partial packets are discarded; complete
 dsp reset while pkt_clk is stopped       every frame is skipped, and FIFO_OVERFLOW stays 0,
                                          until pkt_clk runs again and the FIFO handshake
                                          ends
+DSP_STATUS write that clears             FIFO_OVERFLOW stays set, so no overflow is lost
+FIFO_OVERFLOW in the dsp_clk cycle in
+which a FIFO write finds the FIFO full
 =======================================  ===================================================
 
 Register writes to the same cfg register take effect in their order. The order

@@ -290,8 +290,28 @@ A frame is sent only if, at its first bin, output is enabled (CTRL.ENABLE, as
 seen through its synchronizer) and the FIFO is not held by a reset handshake.
 Otherwise the whole frame is skipped. Discontinuity is set on the descriptor of
 the first frame sent after any of: a dsp reset, a restart, a skipped frame, or a
-change of the map set. The FIFO is never full while the packetizer runs; if a
-write finds it full the word is lost and DSP_STATUS.FIFO_OVERFLOW is set.
+change of the map set.
+
+Overflow
+~~~~~~~~
+
+The FIFO is never full while the packetizer runs. If a write finds it full, the
+word is lost, the rest of that frame is skipped and DSP_STATUS.FIFO_OVERFLOW is
+set. The next frame tries again with its descriptor, which is marked with
+discontinuity when it is written. While the FIFO stays full, as with ``pkt_clk``
+stopped, the bit is therefore set once per frame, in cycle 5 of bin 0.
+
+A write to DSP_STATUS with bit 6 set clears FIFO_OVERFLOW, and no register is
+added for it. The dsp register target (``chn_dsp_regs``) decodes the clear from
+the bridged write in the cycle in which it takes the write, and the
+``fifo_overflow`` flip-flop of the merge switch (``chn_merge``) takes the clear
+at the end of that cycle. An overflow in the same cycle has priority and leaves
+the bit set, so no overflow is lost. A clear that the bridge repeats after a dsp
+reset loses no overflow either, because the reset has already cleared the bit and
+the emptied FIFO cannot fill before the repeat arrives.
+
+In release 1.0 only a dsp reset clears FIFO_OVERFLOW, and a write to DSP_STATUS
+is refused with ``reg_err``.
 
 Time base and PPS
 -----------------
@@ -444,6 +464,9 @@ reset port, so that a reset of any length is seen.
   bridged writes are idempotent, so a write that landed before the reset is
   harmless to repeat. ``reg_err`` therefore always means that nothing changed.
 - RESET_STATUS keeps a sticky flag for each domain's reset.
+
+The target takes a read or a write in one dsp cycle. A read returns the
+registers as they stand in that cycle, and a write acts at the end of it.
 
 The cfg side decides whether the target is in reset in the cycle in which it
 forwards the request, two cfg cycles after ``reg_req`` rises. A target reset

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/../.."
 out=${1:-build/whittling_chn/checks/occ}
 mkdir -p "$out"
 
-# Build the controller alone with its testbench, taking the RTL files from design.json
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+# Build the controller alone with its testbench, taking the RTL files from the design list (DESIGN, else design.json)
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}") || exit 1
 echo "occ: compiling chn_occ with Icarus into $out"
 if ! iverilog -g2012 -gsupported-assertions -o "$out/occ_tb.vvp" -s occ_tb \
     $files tests/occ/occ_tb.sv > "$out/compile.log" 2>&1; then

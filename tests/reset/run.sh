@@ -6,8 +6,8 @@ cd "$(dirname "$0")/../.."
 out=${1:-build/whittling_chn/checks/reset}
 mkdir -p "$out"
 
-# Build the top with the macro models and the testbench
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+# Build the top with the macro models and the testbench, from the design list (DESIGN, else design.json)
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}") || exit 1
 echo "reset: compiling whittling_chn with Icarus into $out"
 if ! iverilog -g2012 -gsupported-assertions -o "$out/reset_tb.vvp" -s reset_tb \
     $files macros/*.v tests/reset/reset_tb.sv > "$out/compile.log" 2>&1; then
