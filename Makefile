@@ -216,20 +216,30 @@ check-views:
 	if [ -n "$$failed" ]; then echo "views: read-back FAIL:$$failed"; exit 1; fi; \
 	echo "views: read-back PASS, logs in $(VIEW_CHECKS)"
 
-# Sign-off: the whole build, then the sign-off command with the views written beside it (the command reads
-# the final database, not the views), then every own check. Each runs even after another fails, and the
-# target fails at the end unless the command says SIGNOFF PASS and every check passes.
+# Sign-off: the whole 1.0 build, then two parts side by side. One runs the sign-off command on 1.0 with the
+# views written beside it (the command reads the final database, not the views), then every own check.
+# The other runs the release 1.1 ECO on the rebuilt database, its sign-off and its own checks. Each runs
+# even after another fails, each part prints its time, and the target fails at the end unless both
+# commands say SIGNOFF PASS and every check passes.
 .PHONY: signoff
 OWN_CHECKS := check-occ check-reset check-floorplan check-scan check-capture check-vt check-clocks check-views
 
 signoff: final
-	failed=; \
+	failed=; start=$$SECONDS; mkdir -p $(ECO_LOGS); \
+	$(MAKE) --no-print-directory eco1-signoff > $(ECO_LOGS)/eco1_signoff.log 2>&1 & eco_job=$$!; \
+	echo "sign-off: the 1.1 ECO and its sign-off run beside, log in $(ECO_LOGS)/eco1_signoff.log"; \
 	$(MAKE) --no-print-directory views > $(LOGS)/views.log 2>&1 & views_job=$$!; \
 	{ signoff run signoff/$(BLOCK).toml --record --out build/signoff/$(BLOCK) 2>&1 | tee $(LOGS)/signoff.log && tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS'; } || failed="$$failed signoff"; \
 	wait $$views_job || { tail -n 20 $(LOGS)/views.log; failed="$$failed views"; }; \
+	echo "sign-off: 1.0 signoff run and views took $$((SECONDS - start)) s"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "sign-off: 1.0 with its own checks took $$((SECONDS - start)) s"; \
+	wait $$eco_job || failed="$$failed eco1"; \
+	grep -E '^(eco|SIGNOFF|FAIL|sign-off)' $(ECO_LOGS)/eco1_signoff.log | tail -n 20; \
+	$(MAKE) --no-print-directory check-eco-pins || failed="$$failed check-eco-pins"; \
+	echo "sign-off: both parts took $$((SECONDS - start)) s"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
-	@echo "sign-off passed: signoff run and $(words $(OWN_CHECKS)) own checks"
+	@echo "sign-off passed: 1.0 and the 1.1 ECO, each with its signoff run, own checks and views"
 
 # Timing of the clock tree and routed stages in every mode
 .PHONY: timing-cts timing-route
@@ -279,3 +289,106 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 1.1 ECO (eco/overflow_clear): the frozen 1.0 design stays as it is. make applies the ECO's RTL and
+# bench patches to a copy of the sources in the ECO's build folder, synthesizes that copy, and patches the
+# rebuilt 1.0 routed database by script. The flow's own ECO and final stages then run on the patched
+# database in the ECO's build folder.
+.PHONY: eco-sources eco-synth eco1 eco1-signoff eco1-checks
+ECO := overflow_clear
+ECO_BUILD := build/$(BLOCK)_eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/tb.patch
+ECO_RUNS := eco/$(ECO)/bench_runs.txt
+ECO_LOGS := $(ECO_BUILD)/logs
+eco-sources: $(ECO_BUILD)/design.json
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco1: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/sources.inputs: FORCE
+	$(call record,design.json $(RTL) tb/chn_tb.sv $(ECO_PATCHES) $(ECO_RUNS) scripts/eco_design.py)
+
+# The copy holds rtl/ and tb/ with the patches applied, and a design list for synthesis beside them. The
+# sign-off design list one folder up names the copy's files from the project's root.
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/sources.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	ln -sfn $(CURDIR)/flow $(ECO_SRC)/flow
+	ln -sfn $(CURDIR)/macros $(ECO_SRC)/macros
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $@ $(ECO_RUNS)
+
+# Synthesis of the copy, with the flow's own script run from inside it
+$(ECO_BUILD)/synth.inputs: FORCE $(ECO_BUILD)/design.json
+	$(call record,$(ECO_BUILD)/design.json $(addprefix $(ECO_SRC)/,$(RTL)) flow/synth.tcl $(wildcard flow/cells/*) $(SETUP))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs
+	@echo "eco: synthesis of the patched copy, log in $(ECO_LOGS)/1_synth.log"
+	@mkdir -p $(ECO_LOGS)
+	cd $(ECO_SRC) && BUILD_DIR=$(CURDIR)/$(ECO_BUILD) $(YOSYS) -q -l $(CURDIR)/$(ECO_LOGS)/1_synth.log -c flow/synth.tcl
+	@tail -n 4 $(ECO_BUILD)/reports/1_synth_stat.txt
+
+# The changed cones: both synthesized netlists compared point by point
+$(ECO_BUILD)/cones.inputs: FORCE $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v
+	$(call record,$(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco/cones.py $(SETUP))
+
+$(ECO_BUILD)/cones/patch.json: $(ECO_BUILD)/cones.inputs
+	python3 flow/eco/cones.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/cones 2>&1 | tee $(ECO_LOGS)/cones.log
+
+# The patch on the rebuilt 1.0 routed database, written as the ECO build's routed stage. The scan chain
+# list comes along, since the ECO adds no register.
+$(ECO_BUILD)/patch.inputs: FORCE $(ECO_BUILD)/cones/patch.json $(BUILD)/6_final.gds
+	$(call record,$(BUILD)/final.inputs $(ECO_BUILD)/cones/patch.json flow/eco/logic.tcl flow/eco/route.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+
+$(ECO_BUILD)/5_route.odb: $(ECO_BUILD)/patch.inputs
+	mkdir -p $(ECO_BUILD)/reports
+	cp $(REPORTS)/scan_chains.txt $(ECO_BUILD)/reports/scan_chains.txt
+	BUILD_DIR=$(ECO_BUILD) IN=$(BUILD)/6_final.odb IN_SPEF=$(BUILD)/5_3_eco.spef PATCH=$(ECO_BUILD)/cones/patch.json \
+	  $(OPENROAD) flow/eco/logic.tcl 2>&1 | tee $(ECO_LOGS)/5_0_patch.log
+
+# The flow's ECO and final stages on the patched database
+$(ECO_BUILD)/eco.inputs: FORCE $(ECO_BUILD)/5_route.odb
+	$(call record,$(ECO_BUILD)/patch.inputs flow/eco.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/eco.inputs
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_3_eco.log
+
+$(ECO_BUILD)/final.inputs: FORCE $(ECO_BUILD)/5_3_eco.odb
+	$(call record,$(ECO_BUILD)/eco.inputs flow/final.tcl flow/wire_shapes.py flow/gds_wires.py $(FLOW_LIB) $(SETUP))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+
+# The ECO's sign-off: the command with the ECO's configuration, its views, and the own checks that read
+# the design or the patched database. The floorplan check reads the 1.0 stages, which the ECO keeps.
+ECO_OWN_CHECKS := check-occ check-reset check-scan check-capture check-vt check-clocks
+eco1-checks:
+	failed=; \
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_BUILD)/6_final.odb VIEWS_DIR=$(ECO_BUILD)/views > $(ECO_LOGS)/views.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/views.log; failed="$$failed views"; }; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  DESIGN=$(ECO_BUILD)/design.json $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $$check || failed="$$failed $$check"; done; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_BUILD)/views || failed="$$failed check-views"; \
+	if [ -n "$$failed" ]; then echo "eco sign-off checks failed:$$failed"; exit 1; fi
+	@echo "eco sign-off checks passed: $(words $(ECO_OWN_CHECKS)) own checks and the views"
+
+# The 1.1 views keep 1.0's pins: the abstract's pin shapes and the pin order, against 1.0's views
+.PHONY: check-eco-pins
+ECO_LEF_PINS := sed -n '/^  PIN /,/^  END /p'
+check-eco-pins:
+	@test "$$(grep -c '^  PIN ' $(VIEWS_DIR)/$(BLOCK).lef)" -gt 0 || { echo "views: FAIL, no pins in $(VIEWS_DIR)/$(BLOCK).lef"; exit 1; }
+	@diff <($(ECO_LEF_PINS) $(VIEWS_DIR)/$(BLOCK).lef) <($(ECO_LEF_PINS) $(ECO_BUILD)/views/$(BLOCK).lef) > /dev/null \
+	  || { echo "views: FAIL, the pins of $(ECO_BUILD)/views/$(BLOCK).lef differ from 1.0's"; exit 1; }
+	@cmp -s $(VIEWS_DIR)/$(BLOCK)_pin_order.txt $(ECO_BUILD)/views/$(BLOCK)_pin_order.txt \
+	  || { echo "views: FAIL, $(ECO_BUILD)/views/$(BLOCK)_pin_order.txt differs from 1.0's"; exit 1; }
+	@echo "views: the 1.1 abstract's $$(grep -c '^  PIN ' $(VIEWS_DIR)/$(BLOCK).lef) pins and the pin order equal 1.0's"
+
+eco1-signoff: eco1
+	failed=; start=$$SECONDS; \
+	{ signoff run signoff/$(BLOCK)_eco1.toml --record --out build/signoff/$(BLOCK)_eco1 2>&1 | tee $(ECO_LOGS)/signoff.log && tail -n 1 $(ECO_LOGS)/signoff.log | grep -q '^SIGNOFF PASS'; } || failed="$$failed signoff"; \
+	echo "eco: signoff run took $$((SECONDS - start)) s"; start=$$SECONDS; \
+	$(MAKE) --no-print-directory eco1-checks || failed="$$failed checks"; \
+	echo "eco: own checks and views took $$((SECONDS - start)) s"; \
+	if [ -n "$$failed" ]; then echo "eco sign-off failed:$$failed"; exit 1; fi
+	@echo "eco sign-off passed: signoff run, own checks and views"
