@@ -15,6 +15,22 @@ gds = "build/whittling_chn_eco1/6_final.gds"
 [frozen]
 start = "build/whittling_chn/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The patch removes the 85 gates of the old cones that drive nothing once the changed register inputs
+# take the new cones (flow/eco/logic.tcl lists them in build/whittling_chn_eco1/reports/5_0_patch.txt).
+except = [
+  "_65089_", "_65090_", "_65094_", "_65095_", "_65096_", "_65097_", "_65098_", "_65099_",
+  "_65104_", "_65105_", "_65106_", "_65107_", "_65108_", "_65109_", "_65110_", "_65111_",
+  "_65113_", "_65114_", "_65115_", "_65116_", "_65117_", "_65118_", "_65119_", "_65120_",
+  "_65121_", "_65122_", "_65123_", "_65124_", "_65126_", "_65127_", "_65128_", "_65129_",
+  "_65130_", "_65131_", "_65132_", "_65133_", "_65135_", "_65136_", "_65137_", "_65138_",
+  "_65139_", "_65140_", "_65141_", "_65142_", "_65143_", "_65144_", "_65145_", "_65146_",
+  "_65148_", "_65149_", "_65150_", "_65151_", "_65152_", "_65153_", "_65154_", "_65155_",
+  "_65157_", "_65158_", "_65159_", "_65160_", "_65161_", "_65162_", "_65163_", "_65164_",
+  "_65165_", "_65166_", "_65167_", "_65168_", "_65169_", "_65170_", "_65171_", "_65172_",
+  "_65173_", "_65174_", "_65175_", "_65176_", "_95411_", "_95424_", "_95425_", "_95426_",
+  "_95427_", "_95456_", "_95457_", "place7087", "place7791",
+]
+reason = "gates of the 1.0 cones that the 1.1 logic replaces, removed by the ECO once they drive nothing"
 
 # The ECO's own targets, from the patch's synthesized size: 200 cells in the cones of the 41 changed
 # register inputs (flow/eco/cones.py on the two synthesized netlists). Added cells: the patch and up to a
