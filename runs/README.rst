@@ -264,6 +264,18 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0 (router, and in the ECO's 4 steps: 54, 11, 6, 0), 0 antenna;
        ``SIGNOFF PASS``, 29 passed, and 8 own checks pass
      - 10,233 (67,209 standard cells in the final database)
+   * - eco1_trial
+     - 7a6a3e9
+     - the release 1.1 ECO on ``rebuild_7``'s final database: 41 changed
+       register inputs, 200 cells added, 85 removed, 289 nets routed
+     - setup unchanged in every mode, worst +7.4 (func and capture, SS)
+     - 0
+     - unchanged, worst +6.4 (FF)
+     - 0
+     - 0 (the patch's routing: 890, 33, 4, 8, 8, 6, 2, 0 by step), 0
+       antenna; sign-off passed every group but ``frozen`` (85 removed
+       gates, then listed) and ``record``
+     - 10,241
 
 Records
 -------
@@ -295,3 +307,7 @@ Records
 
 ``release_record.rst``
    The release runs: how each is made, and what each gave.
+
+``eco1_record.rst``
+   The release 1.1 ECO: how the patch is found and made on the routed
+   database, its trials, and the hold views of the hand-off.

@@ -304,3 +304,57 @@ above shows equivalent for ``scan_en`` low. What the new checks leave out:
   effect on FIFO_OVERFLOW, on WORDS_DISCARDED and on the packet count is
   checked, and lines 366 and 367 of ``chn_merge.sv`` (FIFO_OVERFLOW set) are
   still reached by no run on the design.
+
+Release 1.1 bench: the overflow clear
+-------------------------------------
+
+The bench patch ``eco/overflow_clear/tb.patch`` adds the scenario
+``overflow_clear``, written from the 1.1 specification. Sign-off's design
+check allows twelve runs and refuses a thirteenth (``bench/runs: 13 runs (at
+most 12)``, seen), so in the patched copy's run list the scenario follows the
+backpressure run in the same simulation (``+test=backpressure
++then=overflow_clear``, ``eco/overflow_clear/bench_runs.txt``). It also runs
+alone, from a random start, as an extra bench run of the ECO's configuration.
+
+The scenario enables output under steady input and stops ``pkt_clk`` until
+FIFO_OVERFLOW reads 1. A write of 0xFFFFFFBF must end with ``reg_ack`` and no
+``reg_err`` and leave the bit set, and a write of 0x40 must clear it, with the
+bit still 0 eight frames later while traffic runs. With ``pkt_clk`` stopped
+again, the FIFO stays full and the merge switch sets the bit once a frame (the
+plan's section Overflow). 128 trials each read FRACTION, write all ones to
+DSP_STATUS and read DSP_STATUS back, 10 cfg cycles apart, so that successive
+clears step through every cycle of the 64-cycle frame. The bench requires one
+overflow cycle in the frame that explains every read, with the overflow
+winning, and names the trials whose clear met it::
+
+   126 of 128 trials dated ... overflows at frame offset 63; 3 clears met one and left FIFO_OVERFLOW set, 3 one cycle later cleared it
+
+The bridge run's register checks now expect a write to DSP_STATUS to be
+accepted and to change no bit when bit 6 is 0.
+
+Results on the patched copy (runs of ``signoff run --only`` with a
+scratch configuration equal to the ECO's; ``make signoff`` repeats them in the
+ECO's own sign-off):
+
+=======================================  ==================================
+check                                    result
+=======================================  ==================================
+design, bench                            14 of 14, 18 of 18, all twelve runs
+                                         pass, 3.3 s of simulation
+coverage, with the extra runs            lines 100% (1,225 of 1,225),
+                                         branches 99.8% (577 of 578)
+mutants                                  29 of 30, control 20 of 20; the
+                                         survivor is 1.0's ``!restart``
+fault ``clear_wins.patch``               caught: the chained run fails with
+                                         ``a clear in the cycle of an
+                                         overflow (frame offset 63) cleared
+                                         FIFO_OVERFLOW; the overflow must
+                                         win``
+=======================================  ==================================
+
+The meeting is inferred from the fixed clock periods of the runs and the
+once-a-frame rule, not seen at a port. The slow drift between 2 cfg cycles
+(8.0 ns) and 9 dsp cycles (8.001 ns) moves the access latency now and then,
+and the 2 trials that it moves are dropped. A run at another ``+period_ns``
+fails rather than passing, but none was made. No drawn mutant fell on the ECO's
+own lines, so only the planted fault covers the priority.
