@@ -7,10 +7,18 @@ column. This note gives what you need to place the block, clock it, feed its
 supplies and read its views. Ports and registers are in ``interface.rst``, and
 the test modes in ``test.rst``.
 
-The block is signed off: ``make signoff`` from a clean checkout of commit
-e2c2624 with an empty build folder (run ``rebuild_5``) ended ``SIGNOFF
-PASS`` with every own check passing. The views below come from that run's
-final database.
+Release 1.1 is the current block. It is release 1.0 with one change made as an
+ECO on the routed layout: a write to DSP_STATUS with bit 6 set clears
+FIFO_OVERFLOW, and writes to DSP_STATUS are accepted (``interface.rst``). Its
+ports, pins, pin order, outline, clock trees and scan chains are those of 1.0,
+so a chip floorplan made for 1.0 takes 1.1 as it is. ``make signoff`` from a
+clean checkout of commit 8ee45ac with an empty build folder (run
+``rebuild_9``) ended ``SIGNOFF PASS`` for both 1.0 and 1.1, with every own
+check passing. The views of release 1.1 are written from the ECO's database
+into ``build/whittling_chn_eco1/views/``, and those of 1.0 into
+``build/whittling_chn/views/``. Both sets now hold a hold view beside each
+timing model (below). Release 1.0 (commit e2c2624, run ``rebuild_5``) was
+handed off without hold views.
 
 Figures
 -------
@@ -18,8 +26,10 @@ Figures
 Every figure in these notes that a rebuild can change stands in this table,
 with the run that gave it. Runs are listed in ``runs/README.rst``. "views"
 names the views written by ``make views`` from the final database of
-``rebuild_5`` within its ``make signoff`` at commit e2c2624, and
-"check-views" their read-back by ``make check-views`` in the same run. Figures that rest on the
+``rebuild_5`` within its ``make signoff`` at commit e2c2624, "1.1 views" those
+written from the ECO's database of ``rebuild_9`` within its ``make signoff``
+at commit 8ee45ac, and "check-views" the read-back by ``make check-views`` in
+the same run. Figures that rest on the
 SRAMs' typical-only views or on the drop analysis's assumed macro power are
 marked as estimates.
 
@@ -34,20 +44,20 @@ marked as estimates.
      - 148.77 x 177.12 um (26,350 um2), core 144.45 x 172.80 um
      - ``rebuild_5``
    * - standard cells
-     - 67,200, of which 6.7% SLVT
-     - ``rebuild_5``
+     - 67,324, of which 6.8% SLVT
+     - ``rebuild_9``, 1.1
    * - worst setup, every mode, SS, 5% OCV
      - +7.4 ps (estimate)
-     - ``rebuild_5``
+     - ``rebuild_9``, 1.1
    * - worst hold, every mode, FF
-     - +3.1 ps in func, shift and capture (estimate)
-     - ``rebuild_5``
+     - +6.4 ps in func, shift and capture (estimate)
+     - ``rebuild_9``, 1.1
    * - insertion delay, SS, func (capture)
-     - dsp_clk 273.1 (314.1) ps, pkt_clk 286.8 (328.9) ps
-     - ``rebuild_5``, ``make check-clocks``
+     - dsp_clk 273.1 (314.1) ps, pkt_clk 287.0 (329.1) ps
+     - ``rebuild_9``, 1.1, ``make check-clocks``
    * - skew, SS / FF, func and capture
-     - dsp 53.7 / 46.3 ps, pkt 49.9 / 47.1 ps, cfg 3.1 / 2.7 ps
-     - ``rebuild_5``, ``make check-clocks``
+     - dsp 53.7 / 46.3 ps, pkt 50.1 / 47.2 ps, cfg 3.1 / 2.7 ps
+     - ``rebuild_9``, 1.1, ``make check-clocks``
    * - register clock arrival in func, early to late (SS)
      - dsp_clk 205.1 to 236.0 ps, pkt_clk 212.5 to 244.9 ps,
        cfg_clk 130.4 to 150.0 ps
@@ -62,21 +72,21 @@ marked as estimates.
      - views
    * - static IR drop at 2 mW a macro
      - VDD 2.83%, VSS 2.21% (estimate)
-     - ``rebuild_5``
+     - ``rebuild_9``, 1.1
    * - power on the bench's workload
      - 98.5 mW (estimate)
-     - ``rebuild_5``
+     - ``rebuild_9``, 1.1
    * - timing models and hold views against the flat block, input setup and
        hold, largest of the three modes
-     - ss +33.8 and +38.5 ps, tt -30.4 and +27.8 ps, ff -22.2 and +22.6 ps
+     - ss +33.9 and +38.5 ps, tt -30.4 and +27.7 ps, ff -22.2 and +22.6 ps
        (each the largest difference by size; the negative ones are input
        setup in shift)
-     - ``make views`` and ``make check-views`` with ``VIEWS_ODB`` on
-       ``rebuild_7``'s final database
+     - 1.1 views, check-views
    * - timing models and hold views against the flat block, output setup and
        hold, largest of the three modes
-     - ss -22.7 and +34.0 ps, tt -16.1 and +21.2 ps, ff -12.0 and +15.5 ps
-     - as above
+     - ss -22.7 and +34.0 ps, tt -16.2 and +21.2 ps, ff -12.1 and +15.5 ps
+       (1.0's views of ``rebuild_9``: the same within 0.1 ps)
+     - 1.1 views, check-views
 
 A difference in the last two rows is the largest of a port's slack through
 the model and its hold view less its slack in the extracted block, so a
@@ -183,6 +193,10 @@ platform's rules. Two sessions run at a time, on two threads each, and the whole
 set takes about a quarter of an hour. With ``VIEWS_ODB`` set, the views are
 written from that database as it stands, and nothing is rebuilt, for example
 ``make views VIEWS_ODB=build/whittling_chn/6_final.odb VIEWS_DIR=build/views``.
+The release 1.1 views are written the same way from the ECO's database
+(``make eco1-checks``, into ``build/whittling_chn_eco1/views/``), and ``make
+check-eco-pins`` shows that their abstract's pins and their pin order equal
+1.0's.
 
 .. list-table::
    :header-rows: 1

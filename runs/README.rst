@@ -276,6 +276,19 @@ views, with a 10% derate on the macros, so they are estimates.
        antenna; sign-off passed every group but ``frozen`` (85 removed
        gates, then listed) and ``record``
      - 10,241
+   * - rebuild_9
+     - 8ee45ac
+     - ``make signoff`` from a clean clone: 1.0 to GDS, then 1.0's sign-off
+       beside the 1.1 ECO and its sign-off
+     - setup met in every mode, worst +7.4 (func and capture, SS), in 1.0
+       and 1.1
+     - 0
+     - met in every mode and corner, worst +6.4 (FF), in 1.0 and 1.1
+     - 0
+     - 0 (1.0's ECO: 54, 11, 6, 0 by step; the 1.1 patch: 890, 33, 4, 8, 8,
+       6, 2, 0), 0 antenna; ``SIGNOFF PASS`` for both configurations, and
+       every own check passes
+     - 10,241 (67,324 standard cells in the 1.1 database)
 
 Records
 -------

@@ -151,6 +151,22 @@ capture  FF      +216.8 / +216.8   +6.4 / +6.4
 
 TNS is 0 in every mode and corner before and after.
 
+Release run
+-----------
+
+In ``rebuild_9`` (``make signoff`` from a clean clone of 8ee45ac,
+``release_record.rst``) the ECO repeated the trial on the rebuilt 1.0
+database: the same 41 changed inputs and 200 cells, the same routing steps
+(890 violations down to 0), the same frozen figures and the same slacks as in
+the table above. ``signoff run signoff/whittling_chn_eco1.toml`` ended
+``SIGNOFF PASS whittling_chn_eco1: 30 passed``, and the 1.1 views' read-back
+and the ECO's own checks passed. Clock skew and insertion moved by up to 0.5
+ps against 1.0 (pkt_clk insertion in capture at SS 329.1 ps against 328.9),
+from nets that the marker steps rerouted. Stage times, beside 1.0's sign-off
+on the same machine: the comparison 2 min, the logic patch 1,334 s, the
+flow's ECO stage 245 s, the final stage 29 s, the sign-off run 1,165 s, and
+the views with the own checks 849 s.
+
 Hold views
 ----------
 

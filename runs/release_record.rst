@@ -28,6 +28,11 @@ rebuild_5  e2c2624    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
                       run --release`` on the same build ended ``SIGNOFF
                       PASS whittling_chn: 30 passed`` (rc 0): release 1.0
                       (below)
+rebuild_9  8ee45ac    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
+                      29 passed`` and ``SIGNOFF PASS whittling_chn_eco1: 30
+                      passed`` with every own check of both parts (rc 0);
+                      ``signoff run --release`` of both configurations on
+                      the same build in progress: release 1.1 (below)
 =========  =========  ======================================================
 
 Release run on rebuild_4
@@ -75,3 +80,34 @@ build of commit e2c2624; the figures are in ``closure_record.rst`` (run
 ``rebuild_5``), and timing and IR drop rest on the typical-only SRAM views
 and 2 mW a macro, so they are estimates.
 
+
+Release run on rebuild_9: release 1.1
+-------------------------------------
+
+``make signoff`` ran from a clean clone of commit 8ee45ac with an empty build
+folder and ended with rc 0 after 3 h 02 min (10,915 s). It built 1.0 to its
+final database in 1 h 59 min, the routed-database ECO adding 9 hold buffers
+as in ``rebuild_7``, and then ran two parts side by side:
+
+- 1.0: ``SIGNOFF PASS whittling_chn: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, record``, the views and all 8 own checks, in
+  3,198 s.
+- 1.1: the ECO (synthesis of the patched copy, the comparison, the logic patch
+  in 1,334 s, the flow's ECO stage in 245 s, which passed the database
+  through, and the final stage in 29 s), then ``SIGNOFF PASS
+  whittling_chn_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+  record`` in 1,165 s, then the 1.1 views and 6 own checks (controller
+  simulation, reset check, scan shift, capture bus, SLVT share, clock targets)
+  and the views' read-back in 849 s.
+
+Then ``make check-eco-pins`` found the 1.1 abstract's 737 pins and the pin
+order equal to 1.0's, and make ended ``sign-off passed: 1.0 and the 1.1 ECO,
+each with its signoff run, own checks and views``. The frozen figures were
+cells_added 200, cells_removed 85, cells_resized 0, cells_moved 0 and
+nets_rerouted 456 (``eco1_record.rst``).
+
+``signoff run --release -j 4`` of ``signoff/whittling_chn.toml`` started on the
+same build once 1.0's database was final, beside make's own sign-off, into
+``build/signoff/release``, and that of ``signoff/whittling_chn_eco1.toml``
+once the ECO's sign-off had written its figures, into
+``build/signoff/release_eco1``.

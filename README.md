@@ -5,28 +5,50 @@ packet output. It takes one complex 14-bit sample in every 1.125 GHz cycle,
 filters it through a 3-tap polyphase filter bank and a 64-point streaming FFT,
 rotates each bin by its phasor, groups the bins into up to 16 carriers and sends
 one VITA-49 stream per carrier on a 64-bit AXI4-Stream link at 1 GHz. It is one
-flat block, `whittling_chn`, in ASAP7, with 67,209 standard cells after the
-clock tree, repair and routing, and 10 SRAM macros, signed off in three modes
-(func, shift, capture).
+flat block, `whittling_chn`, in ASAP7, with 67,324 standard cells after the
+clock tree, repair, routing and the release 1.1 ECO, and 10 SRAM macros,
+signed off in three modes (func, shift, capture).
 
 <img src="runs/routed.png" width="240" alt="routed layout">
 
+**Release 1.1 is signed off by `make signoff` (commit 8ee45ac); its `--release`
+runs are in progress.** Run `rebuild_9`: `make signoff` from a clean clone of
+8ee45ac with an empty build folder built 1.0 to its final database in 1 h 59
+min, then ran both parts side by side. The 1.0 part ended `SIGNOFF PASS
+whittling_chn: 29 passed` with all 8 own checks passing (53 min). The 1.1
+part ran the ECO (24 min), then `SIGNOFF PASS whittling_chn_eco1: 30 passed`
+(19 min) and its own checks and views (14 min). With the pin comparison of
+the two views, the run ended `sign-off passed: 1.0 and the 1.1 ECO, each
+with its signoff run, own checks and views` after 3 h 02 min (rc 0). The
+figures below come from that run's 1.1 database; later commits change
+documents and run records only.
+
+Release 1.1 changes one register behaviour, as an ECO on the frozen 1.0
+design. DSP_STATUS bit 6, FIFO_OVERFLOW, was sticky until a dsp reset, and a
+write to DSP_STATUS ended with `reg_err`. In 1.1 a write to DSP_STATUS is
+accepted, and one with bit 6 set clears FIFO_OVERFLOW, unless an overflow
+falls in the same dsp cycle, which leaves the bit set (`doc/interface.rst`,
+`doc/plan.rst`). The RTL and bench changes are patches in `eco/overflow_clear/`
+that make applies to a copy of the frozen sources. `make eco1` synthesizes
+the copy, compares both synthesized netlists register by register
+(`flow/eco/cones.py`), copies the 41 changed cones (200 cells) into the
+rebuilt 1.0 routed database, removes the 85 gates that then drive nothing,
+places only the new cells and routes only the changed nets
+(`flow/eco/logic.tcl`), then runs the flow's own ECO and final stages. It adds
+no register, so scan chains and clock trees are those of 1.0. The ECO has its
+own sign-off configuration, `signoff/whittling_chn_eco1.toml`, with a
+`[frozen]` table against the 1.0 database and goals on the frozen figures.
+The hand-off views now include a hold view beside each timing model, so that
+output hold through the views is within 45 ps of the flat block
+(`runs/eco1_record.rst`).
+
 **Release 1.0 is signed off.** Run `rebuild_5`: `make signoff` from a clean
 clone of commit e2c2624 with an empty build folder ended `SIGNOFF PASS
-whittling_chn: 29 passed` with all 8 own checks passing (controller
-simulation, reset check, floorplan rules, scan shift, capture-bus latency,
-SLVT share, clock targets, views' read-back), and `signoff run
+whittling_chn: 29 passed` with all 8 own checks passing, and `signoff run
 signoff/whittling_chn.toml --release` on the same build ended `SIGNOFF PASS
-whittling_chn: 30 passed` (`runs/release_record.rst`).
-
-**Commit 5122145 is signed off by `make signoff`.** Commits 6b8cfba and
-5122145 change the routed-database ECO only (`flow/eco.tcl`): it now routes
-just the nets that it changed, stops when violations are left, and repairs
-hold under 5 ps. Run `rebuild_7`, `make signoff` from a clean clone of
-5122145 with an empty build folder, ended `SIGNOFF PASS whittling_chn: 29
-passed` with all 8 own checks passing, in 2 h 27 min. The figures below come
-from that run; later commits change documents only. No `--release` run was
-made of 5122145, so release 1.0 stays at e2c2624.
+whittling_chn: 30 passed` (`runs/release_record.rst`). Commit 5122145 (run
+`rebuild_7`) passed `make signoff` again with the ECO stage that routes only
+its changed nets.
 
 The block has its scan chains, balanced clock trees, timing repair in every
 mode, and is routed to a GDS. Each fix of the first full pass sits in the
@@ -39,42 +61,45 @@ own hold margin. The routed-database ECO stays as `make eco` for what a
 rebuild leaves; in `rebuild_7` it added 9 hold buffers and routed only their
 nets (`runs/closure_record.rst`).
 
-Seven whole runs of `make signoff` from a clean clone with an empty build
-folder have ended (`runs/closure_record.rst`). `rebuild_1` and `rebuild_2`
+Eight whole runs of `make signoff` from a clean clone with an empty build
+folder have ended (`runs/closure_record.rst`, `runs/release_record.rst`). `rebuild_1` and `rebuild_2`
 missed hold in shift at the scan inputs, `rebuild_3` and `rebuild_4` did not
 end because the ECO's routing stopped on DRT-1231, and `rebuild_5` (commit
 e2c2624) passed, as did `rebuild_6` (commit 75d8f03, the same flow files, on
 a new machine), whose recorded figures equal `rebuild_5`'s, and `rebuild_7`
-(commit 5122145) passed. The figures in the table come from `rebuild_7`
-unless a row names another run. Timing rests on the
-typical-only SRAM views, and IR drop on Liberty and 2 mW a macro, so those
-figures are estimates. CI passed on clean clones of commits 5122145 (550 s)
-and 5a21e56 (651 s), each from an environment with only `PATH` set and an
-empty `HOME` (7 passed, 0 failed).
+(commit 5122145) and `rebuild_9` (commit 8ee45ac, with the 1.1 ECO) passed.
+The figures in the table come from `rebuild_9`'s 1.1 database unless a row
+names another run. Timing rests on the typical-only SRAM views, and IR drop on
+Liberty and 2 mW a macro, so those figures are estimates. CI passed on a clean
+clone of commit 7a6a3e9, from an environment with only `PATH` set and an
+empty `HOME` (9 passed, 0 failed); later commits change the ECO's frozen
+exceptions and documents.
 
 ## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +7.4 ps (func and capture at SS, `u_pfb.ordered_q` to `u_pfb.partial_q_d`), shift +128.7 ps at SS; TNS 0 in every mode and corner | rebuild_7 | met (estimate) |
-| hold, every mode, FF | no negative slack | worst +6.4 ps at FF in func, shift and capture, TNS 0 (rebuild_5, without the ECO's margin: +3.1 ps). Earlier: rebuild_1 shift -5.0 ps at FF (`scan_in[4]`), rebuild_2 shift -46.2 ps at FF (`scan_in[14]`) | rebuild_7 | met (estimate) |
-| skew per domain | 80 ps | func: dsp 53.7 / 46.3 ps, pkt 49.9 / 47.1 ps, cfg 3.1 / 2.7 ps; shift: scan_clk 69.1 / 57.4 ps (SS / FF) | rebuild_7, `make check-clocks` | met |
-| insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 273.1 ps, pkt 286.9 ps; capture: dsp 314.1 ps, pkt 328.9 ps (SS), inside the 330 ps aim | rebuild_7, `make check-clocks` | met |
-| port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 22.4 ps (capture), pkt 35.9 ps (capture), scan_clk in shift 38.6 ps (worst of SS and FF over the modes) | rebuild_7, `make check-clocks` | met |
-| clock tree structure | a tree stage between each clock port and its registers | one buffer between each controller's port and its 7 registers; sign-off's `clocks` group passes 27 of 27 | rebuild_7 | met |
-| starting utilization | 54% | 54.33% | rebuild_7, `make check-floorplan` | met |
-| outline | 1.2 tall by 1 wide, die at most 26,351 um2 | core 144.45 x 172.80 um (1.196), die 148.77 x 177.12 um, 26,350 um2, frozen in `flow/whittling_chn/setup.tcl` | rebuild_7 (`goals`) | met |
-| signal routing | M1 to M7 | M2 to M7: no global overflow, 0 violations in the router's own report, 0 antenna violations in the flow's check (sign-off's antenna check is N/A: the kit has no antenna rules); sign-off's routing check passes; the ECO's own routing also ends with 0 | rebuild_7 | met |
-| DRC and LVS | no class of error beyond a stock block's | drc passes on sign-off's sample of the die's windows (54 of 270), lvs passes | rebuild_7 | met |
-| SLVT share | at most 35% of cells | 6.7% of 67,209 standard cells | rebuild_7, `make check-vt` | met |
-| static IR drop | 3% per rail | VDD 2.83%, VSS 2.21% | rebuild_7 | met (estimate) |
-| controller simulation | two pulses a trigger, none in shift, clean return, switch latency | 242 scenarios pass | rebuild_7, `make check-occ` | met |
-| scan shift | every chain shifts | 16 of 16 chains on the final netlist | rebuild_7, `make check-scan` | met |
-| capture-bus latency | exactly two register stages | 256 of 256 bits on the final netlist | rebuild_7, `make check-capture` | met |
-| equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation (24 of 24, each from three random starts and from all ones) pass on the final netlist | rebuild_7 | met |
+| setup, every mode, SS, 5% OCV | 889 ps (dsp), 1000 ps (pkt), no negative slack | worst +7.4 ps (func and capture at SS, `u_pfb.ordered_q` to `u_pfb.partial_q_d`), shift +129.8 ps at SS (1.0: +128.7 ps); TNS 0 in every mode and corner | rebuild_9 | met (estimate) |
+| hold, every mode, FF | no negative slack | worst +6.4 ps at FF in func, shift and capture, TNS 0, as in 1.0 (rebuild_5, without the routed-database ECO's margin: +3.1 ps). Earlier: rebuild_1 shift -5.0 ps at FF (`scan_in[4]`), rebuild_2 shift -46.2 ps at FF (`scan_in[14]`) | rebuild_9 | met (estimate) |
+| skew per domain | 80 ps | func: dsp 53.7 / 46.3 ps, pkt 50.1 / 47.2 ps, cfg 3.1 / 2.7 ps; shift: scan_clk 69.6 / 57.5 ps (SS / FF) | rebuild_9, `make check-clocks` | met |
+| insertion delay, dsp_clk and pkt_clk | 350 ps in func and capture | func: dsp 273.1 ps, pkt 287.0 ps; capture: dsp 314.1 ps, pkt 329.1 ps (SS), inside the 330 ps aim | rebuild_9, `make check-clocks` | met |
+| port-register spread | 40 ps (sign-off bar 44 ps dsp, 50 ps pkt) | dsp 22.9 ps (capture), pkt 36.0 ps (capture), scan_clk in shift 38.7 ps (worst of SS and FF over the modes) | rebuild_9, `make check-clocks` | met |
+| clock tree structure | a tree stage between each clock port and its registers | one buffer between each controller's port and its 7 registers; sign-off's `clocks` group passes 27 of 27 | rebuild_9 | met |
+| starting utilization | 54% | 54.33% | rebuild_9, `make check-floorplan` (1.0 stages, which the ECO keeps) | met |
+| outline | 1.2 tall by 1 wide, die at most 26,351 um2 | core 144.45 x 172.80 um (1.196), die 148.77 x 177.12 um, 26,350 um2, frozen in `flow/whittling_chn/setup.tcl` and kept by the ECO (`frozen`) | rebuild_9 (`goals`) | met |
+| signal routing | M1 to M7 | M2 to M7: no global overflow, 0 violations in the router's own report, 0 antenna violations in the flow's check (sign-off's antenna check is N/A: the kit has no antenna rules); sign-off's routing check passes; the 1.0 ECO's routing and the 1.1 patch's routing also end with 0 | rebuild_9 | met |
+| DRC and LVS | no class of error beyond a stock block's | drc passes on sign-off's sample of the die's windows (54 of 270), lvs passes | rebuild_9 | met |
+| SLVT share | at most 35% of cells | 6.8% of 67,324 standard cells | rebuild_9, `make check-vt` | met |
+| static IR drop | 3% per rail | VDD 2.83%, VSS 2.21% | rebuild_9 | met (estimate) |
+| controller simulation | two pulses a trigger, none in shift, clean return, switch latency | 242 scenarios pass | rebuild_9, `make check-occ` | met |
+| scan shift | every chain shifts | 16 of 16 chains on the final netlist | rebuild_9, `make check-scan` | met |
+| capture-bus latency | exactly two register stages | 256 of 256 bits on the final netlist | rebuild_9, `make check-capture` | met |
+| equivalence and crossings | sign-off's logic group | size, structure, equiv, rtl, crossings (20 of 20) and gate-level simulation (24 of 24, each from three random starts and from all ones) pass on the final netlist, against the patched synthesis and RTL | rebuild_9 | met |
+| ECO size (release 1.1) | goals from the patch's 200 cells: at most 250 added, 200 removed, 0 moved, 500 nets rerouted | 200 cells added, 85 removed, 0 resized, 0 moved, 456 nets rerouted; ports, pins, pin order, outline and clock trees unchanged (`frozen`); no register added | rebuild_9 | met |
+| hand-off views | output hold through the models within the read-back's 45 ps | largest model less flat difference, output hold: ss +34.0, tt +21.2, ff +15.5 ps (1.0 models: +180.3, +131.3, +103.7 ps); the 1.1 abstract's 737 pins and the pin order equal 1.0's | rebuild_9, `make check-views`, `make check-eco-pins` | met |
 | sustained throughput | at least 995 samples per 1,000 cycles | 1000 | bench `workload` | met |
-| size | about 50,000 cells (ceiling 100,000) | 67,209 standard cells after the tree, repair, routing and the ECO, 4,832 of them hold buffers | rebuild_7 | over the plan, under the ceiling |
-| whole `make signoff` | about five hours | 2 h 27 min in all, 1 h 43 min to the final database, the ECO 19 min of it (rebuild_5: 2 h 25 min; earlier sessions' machine, of the same size, took about twice as long a stage: rebuild_1 about 5.5 hours in all, rebuild_4 3 h 17 min to the routed database) | rebuild_7 | met |
+| size | about 50,000 cells (ceiling 100,000) | 67,324 standard cells after the tree, repair, routing and both ECOs, 4,832 of them hold buffers | rebuild_9 | over the plan, under the ceiling |
+| whole `make signoff` | about five hours | 3 h 02 min in all: 1 h 59 min to the 1.0 final database, then 63 min for the 1.0 sign-off (53 min) beside the 1.1 ECO (24 min), its sign-off (19 min) and its checks and views (14 min) (rebuild_7, 1.0 alone: 2 h 27 min; earlier sessions' machine, of the same size, took about twice as long a stage) | rebuild_9 | met |
 
 ## Status
 
@@ -122,18 +147,26 @@ Closed:
   buffer with `scan_en` low (`tests/formal/fft_restart.sby`).
 - Hand-off views (`make views`: GDS, LEF, netlist, Liberty and SDC per mode
   and corner, SPEF per corner, pin order, checksums), read back in OpenROAD,
-  OpenSTA and KLayout (`make check-views`, PASS in `rebuild_5` and
-  `rebuild_7`; the figures of `doc/integration.rst` come from `rebuild_5`),
+  OpenSTA and KLayout (`make check-views`, PASS in `rebuild_5`, `rebuild_7`
+  and, for 1.0 and 1.1, `rebuild_9`; the figures of `doc/integration.rst`
+  come from `rebuild_9`'s 1.1 views),
   the test guide (`doc/test.rst`) and the integration notes
   (`doc/integration.rst`).
 - Flat timing across a hierarchy does not apply, because the block is flat.
+- Release 1.1 (`runs/eco1_record.rst`): the write-1-to-clear FIFO_OVERFLOW in
+  the specification, the RTL and bench patches in `eco/overflow_clear/` with
+  a bench run that forces, clears and meets an overflow and a planted fault
+  that the bench catches, the ECO on the rebuilt 1.0 routed database by
+  script (`make eco1`), its own sign-off configuration with a `[frozen]`
+  table and goals, `make signoff` running 1.0 and the ECO side by side
+  (`rebuild_9`, both `SIGNOFF PASS`, every own check passing), CI judging
+  the ECO's lock, design and bench, the hold views beside every timing
+  model, and the 1.1 views with 1.0's pins.
 
 Open:
-- No issue item is open. The ECO's routing (`runs/closure_record.rst`, "ECO
-  routing: cause and fix") routed 9 hold buffers to 0 violations in
-  `rebuild_7`, and a run cut to one routing step was seen to stop on the 54
-  violations left.
-- No `--release` run was made of 5122145; release 1.0 is e2c2624's.
+- The `--release` runs of both configurations on `rebuild_9`'s build are in
+  progress; until they end, release 1.0 is e2c2624's and release 1.1 is not
+  yet made.
 - `signoff/pending` is empty, and no locked limit was found to misstate the
   requirements. The weaknesses below stand.
 
@@ -149,7 +182,7 @@ Known weaknesses:
   net again. In that trial one more scan-enable net, away from the new
   cells, was rewired in places as well (11 nets changed: 9 split by the
   buffers, the DRT-1231 net and that one); its cause was not traced.
-- Hold at FF is met by +6.4 ps (`rebuild_7`; +3.1 ps in `rebuild_5`), a
+- Hold at FF is met by +6.4 ps (`rebuild_7`, `rebuild_9`; +3.1 ps in `rebuild_5`), a
   small margin; the block's ports are best timed flat at the chip's level
   (`doc/integration.rst`).
 - The ECO judges hold on the flow's extraction, which read hold 0.5 to 10 ps
@@ -161,9 +194,29 @@ Known weaknesses:
 - Synthesis cannot buy setup margin with a tighter delay target: ABC's own
   critical path is an OR3 chain that it maps the same at 889, 720 and 550 ps.
   Setup is met only after repair.
-- The timing models read optimistic against the flat block at the ports, in
-  output hold by up to 180.2 ps at SS (`axis_tvalid` in func,
-  `doc/integration.rst`), so time hold at the block's ports flat.
+- Through the hold views, output hold still reads up to +34.0 ps optimistic
+  at SS (+15.5 ps at FF): the hold view keeps the port load's delay that the
+  model's tables already hold, and the arc from `pkt_rst_n` to `axis_tvalid`
+  in shift and capture keeps its late delay (`runs/eco1_record.rst`). The
+  hold view is made by moving the model's clock-to-output tables, which
+  depends on OpenSTA 3.1.0's Liberty layout and path tags; a table that finds
+  no arrival stops the session.
+- The 1.1 ECO's routing rips up the nets named in the markers that its
+  incremental steps leave (2 M2 shorts on the patch), so 456 nets were
+  rerouted against the patch's 289; which ones beyond the patch was not
+  traced. Clock skew and insertion moved by up to 0.5 ps against 1.0.
+- The flow's ECO stage read shift hold at 1.7 ps on the 1.1 database in its
+  own extraction, under its 5 ps margin, and its repair changed nothing;
+  sign-off reads +6.4 ps there.
+- The 1.1 bench's check that a clear met an overflow in one cycle rests on the
+  runs' fixed clock periods and the once-a-frame overflow rule, not on a port
+  that shows the cycle, and no drawn mutant fell on the ECO's own lines
+  (`runs/bench_record.rst`).
+- In `make signoff` both parts' makes check the 1.0 stages' input records;
+  the ECO's part reaches them only after synthesizing the patched copy, so
+  the two do not write the records at once, but nothing orders them.
+- The ECO pairs the 8 registers that synthesis leaves unnamed by their order
+  in each netlist; sign-off's `equiv` proves the result.
 - The register bridge needs a target clock of at least twice the cfg clock,
   which holds in func mode but not for capture pulses.
 
@@ -174,6 +227,7 @@ Known weaknesses:
 | doc/plan.rst | specification: function, numerics, packet format, resets, clocks, floorplan, RTL freeze |
 | doc/interface.rst | ports, registers, and the outcome wherever requests meet |
 | doc/integration.rst | placement in the chip, clocks and resets, power grid, hand-off views |
+| eco/overflow_clear/ | the release 1.1 RTL and bench patches, the bench run list, and the bench's planted fault |
 | doc/test.rst | driving the clock controllers, resets in test mode, scan chains |
 | doc/design_review.rst | faults found in the plan, their fixes and covering tests |
 | runs/ | table of runs and a record of each run that decided something |
@@ -187,10 +241,12 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks beside the flow through scan stitching, then the early sign-off of the stitched design and the project's own checks |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks beside the flow through scan stitching, then the early sign-off of the stitched design, the project's own checks, and the 1.1 ECO configuration's lock, design and bench on the patched copy |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make tree`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | one flow stage each, into `build/whittling_chn/` |
-| `make views`, `make check-views` | hand-off views of the final database, and their read-back |
-| `make signoff` | the whole build to GDS, the views, `signoff run` and every own check; it takes hours and runs outside CI |
+| `make views`, `make check-views` | hand-off views of the final database (a timing model and a hold view per mode and corner), and their read-back |
+| `make eco-sources`, `make eco-synth`, `make eco1` | the release 1.1 ECO: the patched copy in `build/whittling_chn_eco1/src`, its synthesis, and the patched routed database from the rebuilt 1.0 database, into `build/whittling_chn_eco1/` |
+| `make eco1-signoff` | the ECO alone with its `signoff run`, views and own checks; `make check-eco-pins` then compares its views' pins with 1.0's |
+| `make signoff` | the whole 1.0 build to GDS, then side by side 1.0's views, `signoff run` and own checks, and the 1.1 ECO with its own; it takes hours and runs outside CI |
 | `make check-occ`, `make check-reset`, `make check-floorplan`, `make check-model` | own checks run in CI |
 | `make check-scan`, `make check-capture`, `make check-vt`, `make check-clocks` | own checks of the final netlist and database |
 | `python3 model/gen_cases.py` | regenerate the test cases from the model |
