@@ -31,8 +31,10 @@ rebuild_5  e2c2624    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
 rebuild_9  8ee45ac    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
                       29 passed`` and ``SIGNOFF PASS whittling_chn_eco1: 30
                       passed`` with every own check of both parts (rc 0);
-                      ``signoff run --release`` of both configurations on
-                      the same build in progress: release 1.1 (below)
+                      ``signoff run --release`` on the same build ended
+                      ``SIGNOFF PASS whittling_chn_eco1: 31 passed`` and
+                      ``SIGNOFF PASS whittling_chn: 30 passed`` (rc 0):
+                      release 1.1 (below)
 =========  =========  ======================================================
 
 Release run on rebuild_4
@@ -111,3 +113,15 @@ same build once 1.0's database was final, beside make's own sign-off, into
 ``build/signoff/release``, and that of ``signoff/whittling_chn_eco1.toml``
 once the ECO's sign-off had written its figures, into
 ``build/signoff/release_eco1``.
+
+The release runs ended with rc 0:
+
+- ``signoff/whittling_chn_eco1.toml``: ``SIGNOFF PASS whittling_chn_eco1: 31
+  passed; not applicable: antenna, rebuilt, levels``, in 1,980 s, its
+  ``record`` item comparing 16 figures with ``runs/signoff.csv``: release
+  1.1.
+- ``signoff/whittling_chn.toml``: ``SIGNOFF PASS whittling_chn: 30 passed;
+  not applicable: frozen, antenna, rebuilt, levels``, in 2,638 s.
+
+From the clean clone to the second verdict took 3 h 31 min, inside one
+session of the machine that ran it.

@@ -11,8 +11,7 @@ signed off in three modes (func, shift, capture).
 
 <img src="runs/routed.png" width="240" alt="routed layout">
 
-**Release 1.1 is signed off by `make signoff` (commit 8ee45ac); its `--release`
-runs are in progress.** Run `rebuild_9`: `make signoff` from a clean clone of
+**Release 1.1 is signed off: commit 8ee45ac.** Run `rebuild_9`: `make signoff` from a clean clone of
 8ee45ac with an empty build folder built 1.0 to its final database in 1 h 59
 min, then ran both parts side by side. The 1.0 part ended `SIGNOFF PASS
 whittling_chn: 29 passed` with all 8 own checks passing (53 min). The 1.1
@@ -20,8 +19,11 @@ part ran the ECO (24 min), then `SIGNOFF PASS whittling_chn_eco1: 30 passed`
 (19 min) and its own checks and views (14 min). With the pin comparison of
 the two views, the run ended `sign-off passed: 1.0 and the 1.1 ECO, each
 with its signoff run, own checks and views` after 3 h 02 min (rc 0). The
-figures below come from that run's 1.1 database; later commits change
-documents and run records only.
+`signoff run signoff/whittling_chn_eco1.toml --release` on the same build
+then ended `SIGNOFF PASS whittling_chn_eco1: 31 passed`, and `signoff run
+signoff/whittling_chn.toml --release` `SIGNOFF PASS whittling_chn: 30
+passed` (`runs/release_record.rst`). The figures below come from that run's
+1.1 database; later commits change documents and run records only.
 
 Release 1.1 changes one register behaviour, as an ECO on the frozen 1.0
 design. DSP_STATUS bit 6, FIFO_OVERFLOW, was sticky until a dsp reset, and a
@@ -164,9 +166,8 @@ Closed:
   model, and the 1.1 views with 1.0's pins.
 
 Open:
-- The `--release` runs of both configurations on `rebuild_9`'s build are in
-  progress; until they end, release 1.0 is e2c2624's and release 1.1 is not
-  yet made.
+- No issue item is open: release 1.1 is made (`rebuild_9`, commit 8ee45ac),
+  and release 1.0 stays e2c2624's.
 - `signoff/pending` is empty, and no locked limit was found to misstate the
   requirements. The weaknesses below stand.
 
