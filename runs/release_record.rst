@@ -123,5 +123,5 @@ The release runs ended with rc 0:
 - ``signoff/whittling_chn.toml``: ``SIGNOFF PASS whittling_chn: 30 passed;
   not applicable: frozen, antenna, rebuilt, levels``, in 2,638 s.
 
-From the clean clone to the second verdict took 3 h 31 min, inside one
+From the clean clone to the second verdict took 3 h 27 min, inside one
 session of the machine that ran it.

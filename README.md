@@ -72,10 +72,9 @@ a new machine), whose recorded figures equal `rebuild_5`'s, and `rebuild_7`
 (commit 5122145) and `rebuild_9` (commit 8ee45ac, with the 1.1 ECO) passed.
 The figures in the table come from `rebuild_9`'s 1.1 database unless a row
 names another run. Timing rests on the typical-only SRAM views, and IR drop on
-Liberty and 2 mW a macro, so those figures are estimates. CI passed on a clean
-clone of commit 7a6a3e9, from an environment with only `PATH` set and an
-empty `HOME` (9 passed, 0 failed); later commits change the ECO's frozen
-exceptions and documents.
+Liberty and 2 mW a macro, so those figures are estimates. CI passed on clean
+clones of commits 7a6a3e9 and 792d5d0 (603 s), each from an environment with
+only `PATH` set and an empty `HOME` (9 passed, 0 failed).
 
 ## Targets
 
