@@ -128,7 +128,7 @@ Closed:
   frozen outline in the setup file, the M8 and M9 straps in the floorplan, new
   cells named apart from their nets, and 40 ps of extra shift hold margin at
   the scan and reset inputs.
-- Closure (issue 9): `make signoff` from a clean clone of commit e2c2624
+- Closure: `make signoff` from a clean clone of commit e2c2624
   with an empty build folder (run `rebuild_5`) ended `SIGNOFF PASS
   whittling_chn: 29 passed` with all 8 own checks passing, in 2 h 25 min,
   and so did commit 5122145 (run `rebuild_7`, 2 h 27 min), whose ECO routes
