@@ -90,7 +90,7 @@
       "+test=neighbours",
       "+test=swap",
       "+test=gaps",
-      "+test=backpressure",
+      "+test=backpressure +then=overflow_clear",
       "+test=reset_dsp",
       "+test=reset_pkt",
       "+test=reset_cfg",

@@ -25,6 +25,7 @@ module chn_dsp_regs (
   input  logic        ts_valid,
   input  logic        load_pending,
   input  logic        fifo_overflow,
+  output logic        overflow_clear,
   input  logic        enable,
   input  logic [31:0] ts_seconds,
   input  logic [30:0] ts_fraction,
@@ -64,7 +65,6 @@ module chn_dsp_regs (
     case (tgt_addr)
       STATUS_ADDR: begin
         read_value = {24'd0, enable, fifo_overflow, load_pending, ts_valid, map_pending, map_active, coef_pending, coef_active};
-        error = tgt_we;
       end
       SCALE_ADDR: begin
         read_value = {28'd0, scale};
@@ -112,6 +112,10 @@ module chn_dsp_regs (
   logic write_now;
 
   assign write_now = tgt_req & tgt_we & !error;
+
+  // A write of 1 to bit 6 of STATUS clears FIFO_OVERFLOW in the merge switch,
+  // which gives an overflow in the same cycle priority.
+  assign overflow_clear = write_now & (tgt_addr == STATUS_ADDR) & tgt_wdata[6];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -23,7 +23,8 @@ module chn_merge (
   output logic        fifo_we,
   output logic [63:0] fifo_wdata,
   output logic [10:0] fifo_wtag,
-  output logic        fifo_overflow
+  output logic        fifo_overflow,
+  input  logic        overflow_clear
 );
 
   localparam int WIDTH = 33;
@@ -365,6 +366,8 @@ module chn_merge (
       end
       if (write_strobe & fifo_full & !fifo_hold) begin
         fifo_overflow <= 1'b1;
+      end else if (overflow_clear) begin
+        fifo_overflow <= 1'b0;
       end
     end
   end

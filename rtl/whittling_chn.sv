@@ -381,6 +381,7 @@ module whittling_chn #(
   logic [63:0] fifo_wdata;
   logic [10:0] fifo_wtag;
   logic        fifo_overflow;
+  logic        overflow_clear;
 
   chn_merge u_merge (
     .clk           (dsp_domain_clk),
@@ -406,7 +407,8 @@ module whittling_chn #(
     .fifo_we       (fifo_we),
     .fifo_wdata    (fifo_wdata),
     .fifo_wtag     (fifo_wtag),
-    .fifo_overflow (fifo_overflow)
+    .fifo_overflow (fifo_overflow),
+    .overflow_clear (overflow_clear)
   );
 
   // dsp registers
@@ -436,6 +438,7 @@ module whittling_chn #(
     .ts_valid      (ts_valid),
     .load_pending  (load_pending),
     .fifo_overflow (fifo_overflow),
+    .overflow_clear (overflow_clear),
     .enable        (enable),
     .ts_seconds    (ts_seconds),
     .ts_fraction   (ts_fraction),

@@ -207,10 +207,10 @@ capture keeps its late delay.
 The 1.1 views must keep 1.0's pins. ``make check-eco-pins`` compares the
 abstract's pin sections and the pin order file with 1.0's views, and was seen
 to fail on a copy of 1.0's views with one pin moved by one track and with two
-pins' order swapped::
+pins' order swapped (COPY stands for the copy's folder)::
 
-   views: FAIL, the pins of /tmp/fakeeco/views/whittling_chn.lef differ from 1.0's
-   views: FAIL, /tmp/fakeeco/views/whittling_chn_pin_order.txt differs from 1.0's
+   views: FAIL, the pins of COPY/views/whittling_chn.lef differ from 1.0's
+   views: FAIL, COPY/views/whittling_chn_pin_order.txt differs from 1.0's
 
 Not checked
 -----------

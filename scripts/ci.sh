@@ -56,14 +56,6 @@ step occ make check-occ
 step reset make check-reset
 step model make check-model
 
-# Build the release 1.1 ECO's patched copy, and judge its lock, design and bench
-step eco_sources make eco-sources
-if [ -f build/whittling_chn_eco1/design.json ]; then
-  step eco_function signoff run signoff/whittling_chn_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
-else
-  record eco_function 1
-fi
-
 # Collect the function checks
 wait "$function_pid"
 status=$?

@@ -53,6 +53,7 @@ plusargs = [
   "+test=restart +verilator+rand+reset+2 +verilator+seed+110",
   "+test=bridge +verilator+rand+reset+2 +verilator+seed+111",
   "+test=capture +verilator+rand+reset+2 +verilator+seed+112",
+  "+test=overflow_clear +verilator+rand+reset+2 +verilator+seed+113",
 ]
 
 # scan
@@ -272,3 +273,8 @@ build = "openroad -no_init -no_splash -exit tests/faults/delay_port_register.tcl
 command = "make check-clocks"
 says = "dsp_clk port register u_capture.stage1_q[0]$_DFF_P_ (from cap_in[0])"
 needs = ["build/whittling_chn/6_final.odb"]
+
+# The bench must catch a clear of FIFO_OVERFLOW that wins over an overflow in the same dsp cycle
+[[fault]]
+patch = "tests/faults/clear_wins.patch"
+fails = "bench"

@@ -11,46 +11,49 @@ signed off in three modes (func, shift, capture).
 
 <img src="runs/routed.png" width="240" alt="routed layout">
 
-**Release 1.1 is signed off: commit 8ee45ac.** Run `rebuild_9`: `make signoff` from a clean clone of
-8ee45ac with an empty build folder built 1.0 to its final database in 1 h 59
-min, then ran both parts side by side. The 1.0 part ended `SIGNOFF PASS
-whittling_chn: 29 passed` with all 8 own checks passing (53 min). The 1.1
-part ran the ECO (24 min), then `SIGNOFF PASS whittling_chn_eco1: 30 passed`
-(19 min) and its own checks and views (14 min). With the pin comparison of
-the two views, the run ended `sign-off passed: 1.0 and the 1.1 ECO, each
-with its signoff run, own checks and views` after 3 h 02 min (rc 0). The
-`signoff run signoff/whittling_chn_eco1.toml --release` on the same build
-then ended `SIGNOFF PASS whittling_chn_eco1: 31 passed`, and `signoff run
-signoff/whittling_chn.toml --release` `SIGNOFF PASS whittling_chn: 30
-passed` (`runs/release_record.rst`). The figures below come from that run's
-1.1 database; later commits change documents and run records only.
+## Releases
 
-Release 1.1 changes one register behaviour, as an ECO on the frozen 1.0
-design. DSP_STATUS bit 6, FIFO_OVERFLOW, was sticky until a dsp reset, and a
-write to DSP_STATUS ended with `reg_err`. In 1.1 a write to DSP_STATUS is
-accepted, and one with bit 6 set clears FIFO_OVERFLOW, unless an overflow
-falls in the same dsp cycle, which leaves the bit set (`doc/interface.rst`,
-`doc/plan.rst`). The RTL and bench changes are patches in `eco/overflow_clear/`
-that make applies to a copy of the frozen sources. `make eco1` synthesizes
-the copy, compares both synthesized netlists register by register
-(`flow/eco/cones.py`), copies the 41 changed cones (200 cells) into the
-rebuilt 1.0 routed database, removes the 85 gates that then drive nothing,
-places only the new cells and routes only the changed nets
-(`flow/eco/logic.tcl`), then runs the flow's own ECO and final stages. It adds
-no register, so scan chains and clock trees are those of 1.0. The ECO has its
-own sign-off configuration, `signoff/whittling_chn_eco1.toml`, with a
-`[frozen]` table against the 1.0 database and goals on the frozen figures.
-The hand-off views now include a hold view beside each timing model, so that
-output hold through the views is within 45 ps of the flat block
-(`runs/eco1_record.rst`).
+| release | commit | run | what it is | verdicts |
+|---|---|---|---|---|
+| 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
+| 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
+| 1.2 | not yet made | | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
-**Release 1.0 is signed off.** Run `rebuild_5`: `make signoff` from a clean
-clone of commit e2c2624 with an empty build folder ended `SIGNOFF PASS
-whittling_chn: 29 passed` with all 8 own checks passing, and `signoff run
-signoff/whittling_chn.toml --release` on the same build ended `SIGNOFF PASS
-whittling_chn: 30 passed` (`runs/release_record.rst`). Commit 5122145 (run
-`rebuild_7`) passed `make signoff` again with the ECO stage that routes only
-its changed nets.
+Each release is rebuilt from its own commit: `make signoff` of a clean clone of
+e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
+1.1 ECO on it (`runs/release_record.rst`). Main no longer builds 1.0: since
+the fold of 1.1 into the sources, `rtl/` and `tb/` hold the 1.1 function and
+`make signoff` builds it in one full run.
+
+Release 1.1 changed one register behaviour. DSP_STATUS bit 6, FIFO_OVERFLOW,
+was sticky until a dsp reset, and a write to DSP_STATUS ended with `reg_err`.
+From 1.1 on, a write to DSP_STATUS is accepted, and one with bit 6 set clears
+FIFO_OVERFLOW, unless an overflow falls in the same dsp cycle, which leaves the
+bit set (`doc/interface.rst`, `doc/plan.rst`). 1.1 was made as an ECO on the
+rebuilt 1.0 routed database (`runs/eco1_record.rst`); main now carries that
+change in `rtl/`, the bench in `tb/chn_tb.sv` is the locked 1.1 bench, the
+overflow-clear scenario follows the backpressure run, and the bench's planted
+fault (`tests/faults/clear_wins.patch`, a clear that wins over an overflow)
+is one of sign-off's faults.
+
+The figures below come from `rebuild_9`'s 1.1 database (commit 8ee45ac)
+until the first full run of the folded sources is recorded.
+
+### The functional-ECO tool
+
+`flow/eco/` stays as the block's tool for the next functional ECO on a routed
+database; it was last run in `rebuild_9` for release 1.1, whose Makefile
+(commit 8ee45ac, section "Release 1.1 ECO") shows the steps as make targets.
+Apply the RTL change to a copy of the sources and synthesize the copy with
+`flow/synth.tcl`; `python3 flow/eco/cones.py OLD_SYNTH.v NEW_SYNTH.v OUT_DIR`
+compares both netlists at their state cells and writes the changed cones as
+`OUT_DIR/patch.json`; `flow/eco/logic.tcl` (with `BUILD_DIR`, `IN` the routed
+database, `IN_SPEF` and `PATCH`) copies the cones in by register name,
+removes the gates left driving nothing, places only the new cells and routes
+only the changed nets (`flow/eco/route.tcl`), writing the ECO build's
+`5_route.odb`; then `flow/eco.tcl` and `flow/final.tcl` run with the same
+`BUILD_DIR`. Its sign-off configuration takes a `[frozen]` table against the
+routed database it started from, and `files.synth` is the new netlist.
 
 The block has its scan chains, balanced clock trees, timing repair in every
 mode, and is routed to a GDS. Each fix of the first full pass sits in the
@@ -155,7 +158,7 @@ Closed:
   (`doc/integration.rst`).
 - Flat timing across a hierarchy does not apply, because the block is flat.
 - Release 1.1 (`runs/eco1_record.rst`): the write-1-to-clear FIFO_OVERFLOW in
-  the specification, the RTL and bench patches in `eco/overflow_clear/` with
+  the specification, the RTL and bench patches (in 8ee45ac's `eco/overflow_clear/`) with
   a bench run that forces, clears and meets an overflow and a planted fault
   that the bench catches, the ECO on the rebuilt 1.0 routed database by
   script (`make eco1`), its own sign-off configuration with a `[frozen]`
@@ -165,9 +168,16 @@ Closed:
   model, and the 1.1 views with 1.0's pins.
 
 Open:
-- No issue item is open: release 1.1 is made (`rebuild_9`, commit 8ee45ac),
-  and release 1.0 stays e2c2624's.
-- `signoff/pending` is empty, and no locked limit was found to misstate the
+- Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
+  1.1 function): release 1.1 is folded into the sources, with the locked 1.1
+  bench; the baseline run of the folded sources, the recovery and the 1.2
+  release are open. Its targets (from 1.1's recorded figures): hold buffers
+  at most 2,400 (1.1: 4,832), cell area at most 9,900 um2 (10,240.9), power
+  at most 93.5 mW (98.50), setup at SS and hold at FF no worse than 1.1's
+  +7.4 and +6.4 ps, with every target of the statement of work still held
+  and 1.1's outline, pins and pin order.
+- `tb/pending` (the open-items list, which moved from `signoff/pending`)
+  holds only the locked row `*`; no locked limit was found to misstate the
   requirements. The weaknesses below stand.
 
 Known weaknesses:
@@ -227,7 +237,6 @@ Known weaknesses:
 | doc/plan.rst | specification: function, numerics, packet format, resets, clocks, floorplan, RTL freeze |
 | doc/interface.rst | ports, registers, and the outcome wherever requests meet |
 | doc/integration.rst | placement in the chip, clocks and resets, power grid, hand-off views |
-| eco/overflow_clear/ | the release 1.1 RTL and bench patches, the bench run list, and the bench's planted fault |
 | doc/test.rst | driving the clock controllers, resets in test mode, scan chains |
 | doc/design_review.rst | faults found in the plan, their fixes and covering tests |
 | runs/ | table of runs and a record of each run that decided something |
@@ -241,12 +250,10 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks beside the flow through scan stitching, then the early sign-off of the stitched design, the project's own checks, and the 1.1 ECO configuration's lock, design and bench on the patched copy |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks beside the flow through scan stitching, then the early sign-off of the stitched design and the project's own checks |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make tree`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | one flow stage each, into `build/whittling_chn/` |
 | `make views`, `make check-views` | hand-off views of the final database (a timing model and a hold view per mode and corner), and their read-back |
-| `make eco-sources`, `make eco-synth`, `make eco1` | the release 1.1 ECO: the patched copy in `build/whittling_chn_eco1/src`, its synthesis, and the patched routed database from the rebuilt 1.0 database, into `build/whittling_chn_eco1/` |
-| `make eco1-signoff` | the ECO alone with its `signoff run`, views and own checks; `make check-eco-pins` then compares its views' pins with 1.0's |
-| `make signoff` | the whole 1.0 build to GDS, then side by side 1.0's views, `signoff run` and own checks, and the 1.1 ECO with its own; it takes hours and runs outside CI |
+| `make signoff` | the whole build to GDS, then the views beside `signoff run`, and every own check: simulations, layout rules, the views' read-back and `make check-pins` (the abstract's pins and pin order against release 1.1's, `tests/cases/release_1_1_pins.lef` and `doc/whittling_chn_pin_order.txt`); it takes hours and runs outside CI |
 | `make check-occ`, `make check-reset`, `make check-floorplan`, `make check-model` | own checks run in CI |
 | `make check-scan`, `make check-capture`, `make check-vt`, `make check-clocks` | own checks of the final netlist and database |
 | `python3 model/gen_cases.py` | regenerate the test cases from the model |
