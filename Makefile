@@ -94,7 +94,7 @@ $(BUILD)/cts.inputs: FORCE $(BUILD)/3_scan.odb
 $(BUILD)/4_1_tree.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
 
-# Repair setup and hold in func, hold in shift, setup and hold in capture, then setup in func again
+# Repair setup and hold in func, hold in shift, setup and hold in capture, then setup and power in func again
 $(BUILD)/repair.inputs: FORCE $(BUILD)/4_1_tree.odb
 	$(call record,$(BUILD)/cts.inputs flow/repair.tcl $(FLOW_LIB) $(SETUP) $(SDC))
 
@@ -102,7 +102,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/repair.inputs
 	MODE=func REPAIR="setup hold" IN=4_1_tree OUT=4_2_func $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_2_func.log
 	MODE=shift REPAIR=hold IN=4_2_func OUT=4_3_shift $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_3_shift.log
 	MODE=capture REPAIR="setup hold" IN=4_3_shift OUT=4_4_capture $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_4_capture.log
-	MODE=func REPAIR=setup IN=4_4_capture OUT=4_cts $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	MODE=func REPAIR="setup power" IN=4_4_capture OUT=4_cts $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 # Global routing with repair, then detailed routing, antenna check and fill
 grt: $(BUILD)/5_1_grt.odb
@@ -221,7 +221,7 @@ check-views:
 # the views' read-back and the pins against release 1.1's. Each runs even after another fails, each part
 # prints its time, and the target fails at the end unless the command says SIGNOFF PASS and every check passes.
 .PHONY: signoff
-OWN_CHECKS := check-occ check-reset check-floorplan check-scan check-capture check-vt check-clocks check-views check-pins
+OWN_CHECKS := check-occ check-reset check-floorplan check-scan check-capture check-vt check-clocks check-hold-buffers check-views check-pins
 
 signoff: final
 	failed=; start=$$SECONDS; \
@@ -266,7 +266,7 @@ timing-route: $(BUILD)/5_route.odb
 	for mode in $(MODES); do STAGE=5_route MODE=$$mode $(OPENROAD) flow/stage_timing.tcl 2>&1 | tee $(LOGS)/5_route_$$mode.log || exit 1; done
 
 # Own checks: clock controller simulation, four-state reset check, floorplan and scan rules
-.PHONY: check-occ check-reset check-floorplan check-model check-scan check-capture check-vt check-clocks
+.PHONY: check-occ check-reset check-floorplan check-model check-scan check-capture check-vt check-clocks check-hold-buffers
 check-occ:
 	tests/occ/run.sh $(BUILD)/checks/occ
 
@@ -293,6 +293,11 @@ check-vt:
 CLOCK_ODB ?= $(BUILD)/6_final.odb
 check-clocks:
 	CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_targets.tcl
+
+# Hold buffers by class on the final database, held to release 1.2's bound unless HOLD_ODB names another database
+HOLD_BUFFER_LIMIT := 2400
+check-hold-buffers:
+	HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl
 
 check-model:
 	python3 model/test_model.py

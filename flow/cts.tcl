@@ -27,6 +27,9 @@ foreach clock {dsp_clk pkt_clk} {
   puts "clock: [balance_clock_arrivals $clock $clock_window_ps 4] buffers ahead of early $clock leaves"
 }
 
+# Clock the SRAMs ahead of their registers
+puts "clock: [hang_macros_early 3.0] SRAM clock pins moved up their trees"
+
 # Restitch the chains leaf by leaf on the built trees
 reorder_scan_chains $report_dir/3_scan_chains.txt $report_dir/scan_chains.txt $sync_first_stage
 

@@ -214,6 +214,7 @@ close $handle
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: func mode, worst hold %.1f ps before repair" $worst]
 if {$worst < $eco_hold_margin_ps} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin_ps
 }
 

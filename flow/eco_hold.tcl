@@ -26,6 +26,7 @@ if {$worst >= $margin} {
   puts "eco hold: $mode mode needs no repair"
   exit
 }
+allow_hold_cells
 repair_timing -hold -hold_margin $margin
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco hold: %s mode, worst hold %.1f ps after repair, before legalization" $mode $worst]

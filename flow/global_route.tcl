@@ -43,6 +43,7 @@ write_timing_summary $report_dir/5_1_grt_func_summary.txt "mode func, globally r
 set_dont_use $dont_use_cells
 repair_design
 repair_timing -setup -skip_last_gasp
+allow_hold_cells
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 pad_clock_buffers

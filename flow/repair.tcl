@@ -41,7 +41,13 @@ if {"setup" in $checks} {
   repair_timing -setup -skip_last_gasp
 }
 if {"hold" in $checks} {
+  allow_hold_cells
   repair_timing -hold -hold_margin $hold_margin
+}
+
+# Downsize and move to a higher Vt what keeps 10 ps of setup slack, to save power
+if {"power" in $checks} {
+  repair_timing -recover_power 100 -setup_margin 10
 }
 
 # Legalize

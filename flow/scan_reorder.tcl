@@ -1,10 +1,11 @@
 # Scan chain order by clock leaf
 
-# Restitch each chain's runs of flops so that flops on one clock leaf follow each other. The chains were
-# stitched along strips before the trees were built, so 7,118 of 12,096 links joined flops of different
-# leaves, up to 65 ps apart at SS, and the hold repair put about 4,000 buffers on the scan inputs. A link
-# within a leaf has no skew and met hold at FF in every case. Each run keeps its flops and its ends, so the
-# chains keep their lengths, their domains and their lockup latches.
+# Restitch each chain's runs of flops so that flops on one clock leaf follow each other, and each leaf is
+# followed by one clocked no later where one lies near. The chains were stitched along strips before the
+# trees were built, so 7,118 of 12,096 links joined flops of different leaves, up to 65 ps apart at SS,
+# and the hold repair put about 4,000 buffers on the scan inputs. A link into an earlier leaf needs no
+# hold delay. Each run keeps its flops and its ends, so the chains keep their lengths, their domains and
+# their lockup latches.
 proc scan_distance {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -16,27 +17,72 @@ proc inst_point {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order a run's flops leaf by leaf, going each time to the nearest flop of the nearest unvisited leaf
-proc order_by_leaf {flops point} {
+# Clock arrival of each leaf net at the slow corner in ps, the latest of its registers
+proc clock_leaf_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set key [$net getName]
+      set time [expr {[dict get $corners slow] * 1e12}]
+      if {![dict exists $arrivals $key] || [dict get $arrivals $key] < $time} {
+        dict set arrivals $key $time
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Order a run's flops leaf by leaf. The next leaf is the nearest one, with a detour charged for a leaf
+# clocked later than the one before it, since a link into a later leaf needs hold delay and one into an
+# earlier leaf does not. The first leaf is charged for being earlier than the run's latest. Within a leaf
+# the flops follow each other by distance.
+set scan_leaf_tolerance_ps 5.0
+set scan_detour_um_per_ps 4.0
+proc order_by_leaf {flops point arrivals} {
+  global scan_leaf_tolerance_ps scan_detour_um_per_ps
+  set per_ps [ord::microns_to_dbu $scan_detour_um_per_ps]
   set leaves [dict create]
   foreach inst $flops {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
+  set latest 0.0
+  dict for {leaf members} $leaves {
+    if {![dict exists $arrivals $leaf]} {
+      error "scan reorder: no clock arrival on leaf $leaf"
+    }
+    set latest [expr {max($latest, [dict get $arrivals $leaf])}]
+  }
+  set current ""
   set ordered {}
   while {[dict size $leaves]} {
     set best_leaf ""
-    set best_distance -1
+    set best_cost -1
     dict for {leaf members} $leaves {
+      set time [dict get $arrivals $leaf]
+      if {$current eq ""} {
+        set late [expr {$latest - $time}]
+      } else {
+        set late [expr {max(0.0, $time - [dict get $arrivals $current] - $scan_leaf_tolerance_ps)}]
+      }
       foreach inst $members {
-        set distance [scan_distance $point [inst_point $inst]]
-        if {$best_distance < 0 || $distance < $best_distance} {
+        set cost [expr {[scan_distance $point [inst_point $inst]] + $late * $per_ps}]
+        if {$best_cost < 0 || $cost < $best_cost} {
           set best_leaf $leaf
-          set best_distance $distance
+          set best_cost $cost
         }
       }
     }
     set members [dict get $leaves $best_leaf]
     dict unset leaves $best_leaf
+    set current $best_leaf
     while {[llength $members]} {
       set best 0
       set best_distance -1
@@ -80,8 +126,37 @@ proc read_scan_chains {file} {
   return $chains
 }
 
+# Count the links of a flop list that change clock leaf
+proc leaf_changes {flops} {
+  set count 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Count the links of a flop list into a leaf clocked later than the tolerance
+proc later_links {flops arrivals} {
+  global scan_leaf_tolerance_ps
+  set count 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set from [dict get $arrivals [[[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet] getName]]
+    set to [dict get $arrivals [[[[lindex $flops $i] findITerm CLK] getNet] getName]]
+    if {$to - $from > $scan_leaf_tolerance_ps} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc reorder_scan_chains {stitched listing sync_first_stage} {
+  global scan_leaf_tolerance_ps
   set block [ord::get_db_block]
+  set arrivals [clock_leaf_arrivals]
+  set later_before 0
+  set later_after 0
   set chains [read_scan_chains $stitched]
   if {![llength $chains]} {
     error "scan reorder: no chains in $stitched"
@@ -149,11 +224,8 @@ proc reorder_scan_chains {stitched listing sync_first_stage} {
       if {$exit_pin eq "NULL" || [$exit_pin getNet] ne [[$tail findITerm QN] getNet]} {
         error "scan reorder: chain $k run $r does not end on the pin that its listing names"
       }
-      for {set i 1} {$i < [llength $flops]} {incr i} {
-        if {[[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]} {
-          incr before
-        }
-      }
+      incr before [leaf_changes $flops]
+      incr later_before [later_links $flops $arrivals]
 
       # The last run keeps its last flop, which is never a synchronizer's first stage
       set fixed {}
@@ -168,7 +240,7 @@ proc reorder_scan_chains {stitched listing sync_first_stage} {
         }
       }
       set point [expr {$entry_driver eq "" ? [inst_point [lindex $flops 0]] : [inst_point $entry_driver]}]
-      set ordered [concat [order_by_leaf $flops $point] $fixed]
+      set ordered [concat [order_by_leaf $flops $point $arrivals] $fixed]
       if {$r == $last_index && [regexp $sync_first_stage [[lindex $ordered end] getName]]} {
         error "scan reorder: chain $k would end on [[lindex $ordered end] getName]"
       }
@@ -184,12 +256,9 @@ proc reorder_scan_chains {stitched listing sync_first_stage} {
       }
       $exit_pin disconnect
       $exit_pin connect $net
-      for {set i 1} {$i < [llength $ordered]} {incr i} {
-        incr links
-        if {[[[lindex $ordered $i] findITerm CLK] getNet] ne [[[lindex $ordered [expr {$i - 1}]] findITerm CLK] getNet]} {
-          incr after
-        }
-      }
+      incr links [expr {[llength $ordered] - 1}]
+      incr after [leaf_changes $ordered]
+      incr later_after [later_links $ordered $arrivals]
       set entry_net $net
     }
     if {[llength $result] != $count} {
@@ -203,4 +272,5 @@ proc reorder_scan_chains {stitched listing sync_first_stage} {
   }
   close $handle
   puts "scan reorder: [llength $chains] chains, links between clock leaves from $before to $after of $links"
+  puts "scan reorder: links into a leaf clocked over $scan_leaf_tolerance_ps ps later, from $later_before to $later_after"
 }

@@ -92,3 +92,17 @@ puts [format "%-12s %8s" class buffers]
 foreach name $names {
   puts [format "%-12s %8d" $name $count($name)]
 }
+
+# Hold the count to a bound when one is given
+if {[info exists ::env(HOLD_BUFFER_LIMIT)]} {
+  set limit $::env(HOLD_BUFFER_LIMIT)
+  if {![string is integer -strict $limit]} {
+    puts "FAIL hold buffers: bound '$limit' is not a count"
+    exit 1
+  }
+  if {$total > $limit} {
+    puts "FAIL hold buffers: $total, bound $limit"
+    exit 1
+  }
+  puts "hold buffers: $total, within the bound of $limit"
+}

@@ -278,3 +278,39 @@ needs = ["build/whittling_chn/6_final.odb"]
 [[fault]]
 patch = "tests/faults/clear_wins.patch"
 fails = "bench"
+
+# Release 1.2 recovers hold buffers, area and power by clock structure, on release 1.1's function. Its
+# bounds come from 1.1's recorded figures (runs/signoff.csv, row whittling_chn_eco1): cell area and
+# power at least 3% and 5% lower, and setup at SS and hold at FF in every mode no worse than 1.1's worst.
+# make check-hold-buffers bars the hold-buffer count (at most 2,400 against 4,832).
+[[goal]]
+figure = "cell_area_um2"
+max = 9900
+
+[[goal]]
+figure = "power_mw"
+max = 93.5
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0074
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0074
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.0074
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0064
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0064
+
+[[goal]]
+figure = "hold_slack_capture_FF_ns"
+min = 0.0064

@@ -167,7 +167,13 @@ puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off their nets"
 
 
 # Build the trees from the controllers and the cfg clock switch
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+# Cluster up to 40 sinks a leaf within 80 um, against about 10 with the builder's defaults, which gave
+# 1,329 leaves. Fewer leaves put more register-to-register links and chain links on one leaf, and take
+# buffers off the tree. The builder's dummy loads, which only even out leaf loads, are left out.
+set clock_leaf_sinks 40
+set clock_leaf_diameter_um 80
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
+  -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter_um -dont_use_dummy_load
 repair_clock_nets
 
 # Remove the delay buffers that the tree builder puts ahead of the controllers' own flops. It balances
@@ -316,7 +322,7 @@ proc balance_clock_arrivals {clock window_ps rounds} {
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set all [::clock_arrival::latencies]
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
     if {![dict exists $all $clock]} {
       error "balance: $clock reaches no register"
     }
@@ -372,4 +378,155 @@ proc balance_clock_arrivals {clock window_ps rounds} {
     }
   }
   return $inserted
+}
+
+# Clock each SRAM ahead of its registers, no earlier than the earliest register of its domain. The SRAM
+# inputs need 50 ps of hold at every corner, and on a register leaf each SRAM was clocked 3 to 21 ps (FF)
+# after its launch flops, which took about 1,900 hold buffers in release 1.1. Setup into the SRAMs has at
+# least 220 ps to spare at SS. Each SRAM clock pin gets a buffer of its own, hung from the highest net on
+# its leaf's path that keeps the pin within its domain's register arrivals, so no mode's skew widens. The
+# buffer sits at that net's nearest pin and drives the long wire itself, which leaves the net's other
+# branches as balanced.
+proc pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $times]} {
+    sta::worst_slack_cmd min
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  }
+  foreach clock [dict keys $times] {
+    if {[dict exists $times $clock slow]} {
+      return [expr {[dict get $times $clock slow] * 1e12}]
+    }
+  }
+  error "clock: no arrival at [get_full_name $pin]"
+}
+
+# Move a buffer next to the pin of a net that lies nearest a point, so that the net's wire grows little
+proc place_near_net {buffer net x y} {
+  set best ""
+  set best_distance -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  lassign $best px py
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc hang_macros_early {guard_ps} {
+  global macro_clock_pins register_clock_buffer
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set earliest [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow] || [regexp {^(u_dsp_occ|u_pkt_occ|u_cfg_clock_mux)\.} [get_full_name $pin]]} {
+        continue
+      }
+      set time [expr {[dict get $corners slow] * 1e12}]
+      if {![dict exists $earliest $clock] || $time < [dict get $earliest $clock]} {
+        dict set earliest $clock $time
+      }
+    }
+  }
+
+  # List each pin's nets up its leaf's path, two levels above the leaf and higher, while the expected
+  # arrival stays within the bound
+  set master [[ord::get_db] findMaster $register_clock_buffer]
+  set moves {}
+  foreach item $macro_clock_pins {
+    lassign $item iterm root
+    set clock [dict get {dsp_domain_clk dsp_clk pkt_domain_clk pkt_clk} [$root getName]]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set now [pin_arrival [sta::find_pin $name]]
+    set driver [[net_driver [$iterm getNet]] getInst]
+    set stage [expr {$now - [pin_arrival [sta::find_pin "[$driver getName]/A"]]}]
+    set bound [expr {[dict get $earliest $clock] + $guard_ps}]
+    set nets {}
+    set level 0
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+      set upper [net_driver [[$driver findITerm A] getNet]]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      set expected [expr {[pin_arrival [sta::find_pin "[[$upper getInst] getName]/A"]] + 2 * $stage}]
+      if {$expected < $bound - $stage} {
+        break
+      }
+      if {[incr level] > 1 && $expected < $now - 5.0} {
+        lappend nets [[$upper getInst] findITerm Y]
+      }
+      set driver [$upper getInst]
+    }
+    if {![llength $nets]} {
+      continue
+    }
+    set nets [lmap term $nets { $term getNet }]
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $moves]
+    set buffer [odb::dbInst_create $block $master clock_macro_buffer_$index]
+    set output [odb::dbNet_create $block clock_macro_net_$index]
+    $output setSigType CLOCK
+    place_near_net $buffer [lindex $nets end] $x $y
+    [$buffer findITerm A] connect [lindex $nets end]
+    set leaf [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    lappend moves [dict create iterm $iterm name $name leaf $leaf nets $nets buffer $buffer output $output now $now bound $bound x $x y $y]
+  }
+
+  # Step each pin down its list while it comes before the bound, and put it back on its leaf where no
+  # net gains
+  set count [llength $moves]
+  for {set round 1} {$round <= 4 && [llength $moves]} {incr round} {
+    estimate_parasitics -placement
+    set pending {}
+    foreach move $moves {
+      set time [pin_arrival [sta::find_pin [dict get $move name]]]
+      set nets [dict get $move nets]
+      set iterm [dict get $move iterm]
+      set buffer [dict get $move buffer]
+      if {$time >= [dict get $move bound] && $time < [dict get $move now] - 5.0} {
+        puts [format "clock: %s from %.1f to %.1f ps at SS (bound %.1f), on %s" [dict get $move name] \
+          [dict get $move now] $time [dict get $move bound] [[lindex $nets end] getName]]
+        continue
+      }
+      set nets [lrange $nets 0 end-1]
+      [$buffer findITerm A] disconnect
+      if {[llength $nets] && $time < [dict get $move bound]} {
+        place_near_net $buffer [lindex $nets end] [dict get $move x] [dict get $move y]
+        [$buffer findITerm A] connect [lindex $nets end]
+        dict set move nets $nets
+        lappend pending $move
+        continue
+      }
+      puts [format "clock: %s stays on %s, %.1f ps at SS a level up (bound %.1f)" [dict get $move name] \
+        [[dict get $move leaf] getName] $time [dict get $move bound]]
+      $iterm disconnect
+      $iterm connect [dict get $move leaf]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy [dict get $move output]
+      incr count -1
+    }
+    set moves $pending
+  }
+  foreach move $moves {
+    puts "clock: [dict get $move name] stays on [[dict get $move leaf] getName] after four rounds"
+    [dict get $move iterm] disconnect
+    [dict get $move iterm] connect [dict get $move leaf]
+    odb::dbInst_destroy [dict get $move buffer]
+    odb::dbNet_destroy [dict get $move output]
+    incr count -1
+  }
+  estimate_parasitics -placement
+  return $count
 }

@@ -39,6 +39,14 @@ set slow_libs $corner_libs(slow)
 # Cells the flow never picks: the platform's weak and scan-only cells, and the flops with Q, which have no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Delay cells for hold repair alone. The weak-cell pattern above bars them too, but hold repair picks the
+# buffer with the most delay per area, and one HB4xp67 then stands where about three BUFx2 stood.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc allow_hold_cells {} {
+  global hold_cells
+  unset_dont_use $hold_cells
+}
+
 # Synthesis
 set synth_period_ps 889
 # Flops come from the LVT library, and logic is mapped over all three flavors
@@ -48,8 +56,9 @@ set synth_load_ff 3.9
 set tie_low_cell {TIELOx1_ASAP7_75t_R L}
 set tie_high_cell {TIEHIx1_ASAP7_75t_R H}
 
-# OpenROAD runs on eight threads to leave the rest of the machine to other builds
-set thread_count 8
+# OpenROAD runs on eight threads to leave the rest of the machine to other builds. A trial of a stage may
+# set FLOW_THREADS, and a build that is recorded keeps the eight.
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Floorplan: the outline frozen with the RTL (doc/plan.rst derives it), 26,350 um2 of die
 set core_width_um 144.45

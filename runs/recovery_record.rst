@@ -1,0 +1,225 @@
+Release 1.2 recovery record
+===========================
+
+Release 1.2 keeps the function of release 1.1 and its outline, pins and pin
+order, and recovers hold buffers, cell area and power by changing the clock
+trees, the scan chain order and the hold cell. Release 1.1's final database
+carries 4,832 hold buffers, all ``BUFx2_ASAP7_75t_R``, which is 7.2% of its
+67,324 standard cells. Hold buffers are counted by ``scripts/hold_buffers.tcl``
+(``make check-hold-buffers``), which names each buffer by the first class among
+the endpoints that it delays: scan, SRAM, crossing, port, functional. Timing
+figures rest on the typical-only SRAM views and are estimates.
+
+Hold buffers in release 1.1
+---------------------------
+
+The class counts below come from the stage databases of ``rebuild_9`` (1.0's
+stages, which 1.1 keeps, and the 1.1 ECO's final database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - scan
+     - SRAM
+     - crossing
+     - port
+     - functional
+     - total
+   * - 4_1_tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 4_2_func (func repair)
+     - 845
+     - 704
+     - 0
+     - 335
+     - 2,272
+     - 4,156
+   * - 4_3_shift (shift repair)
+     - 897
+     - 704
+     - 12
+     - 355
+     - 2,840
+     - 4,808
+   * - 4_cts (capture and func repair)
+     - 897
+     - 704
+     - 12
+     - 355
+     - 2,841
+     - 4,809
+   * - 5_1_grt (global-route repair)
+     - 909
+     - 704
+     - 12
+     - 355
+     - 2,843
+     - 4,823
+   * - 5_3_eco (routed-database ECO)
+     - 912
+     - 704
+     - 12
+     - 355
+     - 2,849
+     - 4,832
+   * - 1.1 6_final
+     - 912
+     - 708
+     - 12
+     - 355
+     - 2,845
+     - 4,832
+
+The classifier stops at the first logic cell, so buffers that sit behind a port
+buffer or ahead of a logic cell in front of an SRAM count as functional. Traced
+to the worst hold path of each endpoint (func FF, sign-off's parasitics of
+1.1), the 2,845 functional buffers are 1,356 behind a port, 1,176 ahead of an
+SRAM input behind one logic cell, 304 between registers and 9 unresolved.
+
+Causes
+------
+
+SRAM inputs
+   Every input of the three SRAM views has a flat 50 ps hold requirement at
+   every corner. The tree stage hung each SRAM clock pin on the nearest
+   register leaf, so each SRAM was clocked 3 to 21 ps (FF) after its launch
+   flops. The 708 SRAM-class buffers and 1,176 of the functional ones (1,884,
+   39% of all) sit on SRAM inputs. Setup into the SRAMs has at least 222 ps at
+   SS (the FIFO's write data), at least 647 ps at the packet banks and 435 ps
+   at the other register files, so an earlier SRAM clock costs no setup that
+   matters; it also helps the read paths.
+
+Ports
+   Every input has a minimum input delay of 0 ps from the domain's mean clock
+   arrival (``constraints/``, unchanged). The capture bus's first stage
+   (``cap_in`` to ``u_capture.stage1_q``) takes 1,395 buffers (256 port class,
+   1,139 functional), 5.4 a bit, where 24 to 31 ps is needed: each bit's path
+   is split around its input buffer, and both parts were repaired. The
+   sample inputs (``smp_i``, ``smp_q``) take 252, the register port 260, and
+   shift mode binds for all of them (31 ps for ``cap_in``), since those ports
+   are timed against ``scan_clk``'s mean there. The shift repair also gives
+   ``scan_in`` and the resets 40 ps of its own margin.
+
+Scan chains
+   After the leaf-by-leaf restitch 1,630 of 12,100 chain links still joined
+   flops on different leaves, and 578 of the 828 scan buffers that could be
+   matched to a link sat where the capture flop is clocked later than the
+   launch flop. At sign-off the median need on those links is -3 ps, so most
+   scan buffers are there for the repair's 10 ps margin.
+
+Register to register
+   The 304 buffers between registers sit on FFT delay lines (98, flops 1.2 um
+   apart on leaves 23 ps apart) and the frame-tag copies (97), and on bridge
+   paths timed on one clock in shift. All of them join flops on different
+   leaves.
+
+The clock trees
+   The tree builder's defaults made 1,312 leaves of 9 to 10 sinks for 12,142
+   sinks, 6 to 7 buffer levels, 1,083 dummy loads (281 of them
+   ``BUFx8_ASAP7_75t_SL``) and 383 balance buffers, all SLVT. In sign-off's
+   power of 1.1, the tree's buffers take about 12.4 mW of the 30.4 mW that is
+   not the SRAMs', and the dummy loads alone 1.2 mW. Small leaves turn most
+   links between neighbouring flops into links between leaves.
+
+The hold cell
+   The platform's weak-cell pattern in the don't-use list bars the
+   ``HB*xp67`` delay cells as well. At FF with 1 fF of load, ``BUFx2`` gives
+   14.7 ps in 0.0729 um2, and ``HB4xp67`` 43.2 ps in 0.1021 um2, the delay of
+   three ``BUFx2`` in 47% of their area, with the same ratio of SS to FF delay.
+
+Trials at the tree and repair stages
+------------------------------------
+
+Each trial runs the tree stage and the four repairs on the placed and stitched
+database of the baseline run (``rebuild_10``), on four threads, and is judged
+by the hold buffers by class and the estimated slack of ``4_cts``. Power is
+an estimate of OpenSTA's in func mode at TT, with placement parasitics and an
+input activity of 0.1 (``Clock`` group shown); it only compares the trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - hold buffers (scan / SRAM / crossing / port / functional)
+     - cell area (um2)
+     - clock cells
+     - clock power estimate (mW)
+     - setup WNS dsp / pkt (ps)
+   * - rebuild_10 (flow as in 1.1)
+     - none
+     - 4,751 (903 / 621 / 11 / 356 / 2,860)
+     - 10,200.4
+     - 2,952
+     - 7.21
+     - +0.4 / +3.0
+   * - A
+     - hold repair may use ``HB*xp67_ASAP7_75t_R``; leaves of up to 30 sinks
+       within 60 um and no dummy loads; chains ordered leaf by leaf towards
+       earlier leaves
+     - 1,859 (519 / 171 / 2 / 352 / 815)
+     - 9,777.4
+     - 1,022
+     - 3.38
+     - +0.2 / +7.6
+   * - B
+     - as A with leaves of up to 20 sinks within 40 um
+     - 1,900 (516 / 213 / 2 / 352 / 817)
+     - 9,820.2
+     - 1,224
+     - 3.97
+     -
+   * - C
+     - as A with ``-sink_clustering_buffer BUFx8_ASAP7_75t_SL``
+     - the same as A
+     - 9,777.4
+     -
+     -
+     -
+   * - A with power recovery
+     - ``repair_timing -recover_power 100 -setup_margin 10`` on A's ``4_cts``
+     - as A
+     - 9,752.7
+     - 1,022
+     - 3.38
+     - +0.2 (worst)
+   * - D
+     - as A with leaves of up to 40 sinks within 80 um
+     - 1,857 (485 / 37 / 1 / 356 / 978)
+     - 9,732.0
+     - 664
+     - 2.96
+     - 0.0 / +9.4
+   * - E
+     - as A, with each SRAM clock pin moved by its own buffer to a net higher
+       on its leaf's path, no earlier than its domain's earliest register
+     - hold repair inserted 1,461 (func), 145 (shift) and 44 (capture)
+       against A's 1,620, 239 and 0
+     -
+     -
+     -
+     - dsp skew at the tree stage 72.4 ps at SS (A: 64.7)
+   * - H
+     - as D with the SRAM clocks of E, each buffer placed at the chosen net's
+       nearest pin, stepped down a level where the pin came before the bound
+     - tree stage only: 13 of 16 SRAM clock pins 25 to 55 ps earlier at SS
+     -
+     -
+     -
+     - dsp skew at the tree stage 69.1 ps at SS (D: 64.7)
+
+Trial E hung each SRAM's buffer at the SRAM, so the new wire loaded the upper
+net and delayed every leaf below it: dsp skew rose to 72.4 ps, and with D's
+larger leaves to 90.7 ps. Trial H puts the buffer next to the chosen net's
+nearest pin instead. The packet banks 2 and 3 and the FIFO's read clock stay
+on their leaves, because one level up already comes before their domain's
+earliest register.
+
+The 1.2 flow takes D's leaves, the hold cells, the chain order, H's SRAM
+clocks and the power recovery in the last repair.
