@@ -324,3 +324,8 @@ Records
 ``eco1_record.rst``
    The release 1.1 ECO: how the patch is found and made on the routed
    database, its trials, and the hold views of the hand-off.
+
+``recovery_record.rst``
+   Release 1.2: where release 1.1's hold buffers came from, the trials of the
+   recovery at the tree and repair stages, the baseline run of the folded
+   sources and the recovery's full runs.

@@ -223,3 +223,7 @@ earliest register.
 
 The 1.2 flow takes D's leaves, the hold cells, the chain order, H's SRAM
 clocks and the power recovery in the last repair.
+
+``make check-hold-buffers`` runs ``scripts/hold_buffers.tcl`` on the final
+database with a bound of 2,400. On release 1.1's final database it printed
+``FAIL hold buffers: 4832, bound 2400`` and ended with exit status 1.

@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (in progress, commit 3ac4a7a) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -169,9 +169,14 @@ Closed:
 
 Open:
 - Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
-  1.1 function): release 1.1 is folded into the sources, with the locked 1.1
-  bench; the baseline run of the folded sources, the recovery and the 1.2
-  release are open. Its targets (from 1.1's recorded figures): hold buffers
+  1.1 function): release 1.1 is folded into the sources (commit e1e6b74), with
+  the locked 1.1 bench, whose runs pass 18 of 18 on the folded RTL. The
+  baseline run of the folded sources with 1.1's flow (`rebuild_10`, commit
+  e1e6b74) and the first full run of the recovery flow (`rebuild_11`, commit
+  3ac4a7a) are in progress. The recovery changes the hold cell, the clock
+  trees' leaves, the chain order and the SRAM clocks
+  (`runs/recovery_record.rst`); at the tree and repair stages it took hold
+  buffers from 4,751 to 1,857 and cell area from 10,200 to 9,732 um2. Its targets (from 1.1's recorded figures): hold buffers
   at most 2,400 (1.1: 4,832), cell area at most 9,900 um2 (10,240.9), power
   at most 93.5 mW (98.50), setup at SS and hold at FF no worse than 1.1's
   +7.4 and +6.4 ps, with every target of the statement of work still held
@@ -255,7 +260,8 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make views`, `make check-views` | hand-off views of the final database (a timing model and a hold view per mode and corner), and their read-back |
 | `make signoff` | the whole build to GDS, then the views beside `signoff run`, and every own check: simulations, layout rules, the views' read-back and `make check-pins` (the abstract's pins and pin order against release 1.1's, `tests/cases/release_1_1_pins.lef` and `doc/whittling_chn_pin_order.txt`); it takes hours and runs outside CI |
 | `make check-occ`, `make check-reset`, `make check-floorplan`, `make check-model` | own checks run in CI |
-| `make check-scan`, `make check-capture`, `make check-vt`, `make check-clocks` | own checks of the final netlist and database |
+| `make check-scan`, `make check-capture`, `make check-vt`, `make check-clocks`, `make check-hold-buffers` | own checks of the final netlist and database; the last counts hold buffers by class and bars more than 2,400 |
+| `python3 scripts/power_groups.py build/signoff/whittling_chn/power/instances.tsv` | sign-off's power by group (clock tree, hold buffers, repair buffers, flops, logic, SRAMs) and the instances that take the most |
 | `python3 model/gen_cases.py` | regenerate the test cases from the model |
 
 ## Test command
