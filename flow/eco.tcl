@@ -33,8 +33,14 @@ set slew_list $report_dir/5_3_eco_clock_slew.txt
 exec env IN=$build_dir/5_route.odb SPEF=$build_dir/5_route.spef OUT=$slew_list LIMIT_PS=$clock_slew_target_ps \
   openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
 
+# 1 and 2. Repair slew and capacitance and size the listed clock leaf drivers, in a session ahead of the
+# hold repair
+set eco_input $build_dir/5_3_eco_drv.odb
+file delete $eco_input
+exec env IN=$build_dir/5_route.odb OUT=$eco_input SPEF=$build_dir/5_route.spef SLEW_LIST=$slew_list \
+  openroad -no_init -no_splash -exit flow/eco_drv.tcl >@ stdout 2>@ stderr
+
 # 3. Repair hold in shift and capture, a session each, since a mode's constraints can't be replaced
-set eco_input $build_dir/5_route.odb
 foreach mode {shift capture} {
   set output $build_dir/5_3_eco_$mode.odb
   file delete $output
@@ -184,32 +190,6 @@ remove_fillers
 global_route -start_incremental
 set touched_nets {}
 
-# 1. Repair slew and capacitance with the static controls free, then restore the mode's constraints
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-read_sdc_strict $mode_sdc(func)
-
-# 2. Move each listed clock leaf driver to a larger SLVT clock buffer
-set larger {BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set handle [open $slew_list]
-foreach line [split [string trim [read $handle]] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line name slew
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: clock driver $name not found"
-  }
-  set master [[$inst getMaster] getName]
-  if {![dict exists $larger $master]} {
-    error "eco: clock driver $name ($master, $slew ps at TT) has no larger buffer listed"
-  }
-  $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-  puts "eco: $name from $master to [dict get $larger $master] ($slew ps at TT)"
-}
-close $handle
-
 # 3. Repair hold in the functional mode, after the other modes' sessions above
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: func mode, worst hold %.1f ps before repair" $worst]
@@ -283,6 +263,27 @@ if {$added + $resized == 0} {
 # Route the changed nets in detail, then fill, as the route stage does
 set_thread_count $eco_thread_count
 route_eco_nets $block $eco_route_steps
+
+# Every touched net must have wires. On rebuild_11 the router left a capture-mode hold buffer's output
+# net without any, and only sign-off's open check saw it. Such nets go back to global routing once.
+for {set round 1} {1} {incr round} {
+  set unrouted [lmap net $touched_nets { expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $net : [continue]} }]
+  if {![llength $unrouted]} {
+    break
+  }
+  if {$round > 1} {
+    error "eco: [llength $unrouted] changed nets still have no wires: [join [lmap net $unrouted { $net getName }] { }]"
+  }
+  puts "eco: [llength $unrouted] changed nets have no wires, routing them again: [join [lmap net $unrouted { $net getName }] { }]"
+  global_route -start_incremental
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  route_eco_nets $block $eco_route_steps
+}
 check_antennas -verbose
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 filler_placement $filler_cells
