@@ -33,6 +33,28 @@ puts "clock: [hang_macros_early 3.0] SRAM clock pins moved up their trees"
 # Restitch the chains leaf by leaf on the built trees
 reorder_scan_chains $report_dir/3_scan_chains.txt $report_dir/scan_chains.txt $sync_first_stage
 
+# Give the clock controllers' shift latch a scan_en branch of its own, starting next to the port's buffer.
+# Deep in the enable's tree it closed 52 ps into its borrowing window in shift at SS (rebuild_11), which
+# sign-off reads as zero slack and the timing model as -235 ps.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]] || ![regexp {^u_(dsp|pkt)_occ\.} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "clock: [$inst getName]/D has no driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  set name [$inst getName]_scan_en
+  insert_buffer -load_pins [sta::find_pin [$inst getName]/D] -buffer_cell BUFx12_ASAP7_75t_SL \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  set buffer [$block findInst ${name}_buffer]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  puts "clock: [$inst getName]/D on its own scan_en buffer next to [[$driver getInst] getName]"
+}
+
 # Buffer test_mode and scan_en to the controllers, which now sit at the clock ports. Both are constant
 # under every mode's case analysis, so no repair sees their slew unless it is lifted.
 estimate_parasitics -placement

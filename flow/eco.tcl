@@ -8,19 +8,17 @@
 #    case analysis is lifted for one repair_design on the extracted wires.
 # 2. Clock slew: each clock leaf driver whose sinks see over 55 ps at TT (sign-off's limit is 60 ps) moves
 #    to the next larger SLVT clock buffer.
-# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing left it under 5 ps. This
-#    extraction reads hold no better than sign-off's: in rebuild_4_noeco the worst func hold at FF was
-#    +2.4 ps here and +2.9 ps in sign-off. With the routing below, which routes only the changed nets, a
-#    5 ps margin costs little: on rebuild_6's routed database (eco_trial_2) it added 9 hold buffers in
-#    shift and took sign-off's worst hold at FF from +3.1 to +6.4 ps in every mode, with setup at SS
-#    unchanged in func and capture (+7.4 ps).
+# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing left it under 10 ps. This
+#    extraction can read hold better than sign-off's: with a 5 ps margin, sign-off's worst hold at FF was
+#    +6.4 ps on rebuild_9, +5.5 ps on rebuild_10 and +1.0 ps on rebuild_11, so the margin is 10 ps. The
+#    routing below routes only the changed nets, so a margin costs a few buffers.
 set start [clock seconds]
 source flow/$::env(BLOCK)/setup.tcl
 
 # The ECO's routing runs on 14 threads, as the route stage does, since nothing else of the build runs beside it
 set eco_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
 # A trial may set another margin (ECO_HOLD_MARGIN_PS)
-set eco_hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 5}]
+set eco_hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 10}]
 set clock_slew_target_ps 55
 source flow/lib/views.tcl
 source flow/lib/checks.tcl

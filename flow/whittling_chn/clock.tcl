@@ -4,6 +4,7 @@
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set register_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 
 # Find the leaf net of a tree nearest a point, walking down through the tree's buffers from its root net
 proc nearest_leaf_net {root x y} {
@@ -167,11 +168,11 @@ puts "clock: [llength $macro_clock_pins] SRAM clock pins taken off their nets"
 
 
 # Build the trees from the controllers and the cfg clock switch
-# Cluster up to 40 sinks a leaf within 80 um, against about 10 with the builder's defaults, which gave
-# 1,329 leaves. Fewer leaves put more register-to-register links and chain links on one leaf, and take
+# Cluster up to 30 sinks a leaf within 60 um, against about 10 with the builder's defaults, which gave
+# 1,329 leaves. Leaves 80 um across (rebuild_11) put 59 clock pins over sign-off's 60 ps slew at TT. Fewer leaves put more register-to-register links and chain links on one leaf, and take
 # buffers off the tree. The builder's dummy loads, which only even out leaf loads, are left out.
-set clock_leaf_sinks 40
-set clock_leaf_diameter_um 80
+set clock_leaf_sinks 30
+set clock_leaf_diameter_um 60
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
   -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter_um -dont_use_dummy_load
 repair_clock_nets
@@ -386,7 +387,8 @@ proc balance_clock_arrivals {clock window_ps rounds} {
 # least 220 ps to spare at SS. Each SRAM clock pin gets a buffer of its own, hung from the highest net on
 # its leaf's path that keeps the pin within its domain's register arrivals, so no mode's skew widens. The
 # buffer sits at that net's nearest pin and drives the long wire itself, which leaves the net's other
-# branches as balanced.
+# branches as balanced. Each such buffer is a BUFx16f, since a BUFx8 on that wire gave up to 143 ps of
+# slew at TT (rebuild_11).
 proc pin_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict size $times]} {
@@ -422,7 +424,7 @@ proc place_near_net {buffer net x y} {
 }
 
 proc hang_macros_early {guard_ps} {
-  global macro_clock_pins register_clock_buffer
+  global macro_clock_pins macro_clock_buffer
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set earliest [dict create]
@@ -440,7 +442,7 @@ proc hang_macros_early {guard_ps} {
 
   # List each pin's nets up its leaf's path, two levels above the leaf and higher, while the expected
   # arrival stays within the bound
-  set master [[ord::get_db] findMaster $register_clock_buffer]
+  set master [[ord::get_db] findMaster $macro_clock_buffer]
   set moves {}
   foreach item $macro_clock_pins {
     lassign $item iterm root
