@@ -27,8 +27,10 @@ foreach clock {dsp_clk pkt_clk} {
   puts "clock: [balance_clock_arrivals $clock $clock_window_ps 4] buffers ahead of early $clock leaves"
 }
 
-# Clock the SRAMs ahead of their registers
-puts "clock: [hang_macros_early 3.0] SRAM clock pins moved up their trees"
+# Clock the SRAMs ahead of their registers, at least 15 ps after each domain's earliest register. Placed
+# wires read the SRAM branches late: with 3 ps, rebuild_11's routed dsp tree clocked an SRAM 34 ps ahead
+# of its earliest register, for 88.8 ps of skew.
+puts "clock: [hang_macros_early 15.0] SRAM clock pins moved up their trees"
 
 # Restitch the chains leaf by leaf on the built trees
 reorder_scan_chains $report_dir/3_scan_chains.txt $report_dir/scan_chains.txt $sync_first_stage

@@ -309,8 +309,10 @@ for {set i 0} {$i < $cfg_scan_delay_buffers} {incr i} {
 }
 puts "clock: $cfg_scan_delay_buffers buffers ahead of $scan_pin"
 
-# Sink window of the fast trees at SS before repair, 15 ps inside the 80 ps skew target, for routing
-set clock_window_ps 65
+# Sink window of the fast trees at SS before repair, 25 ps inside the 80 ps skew target, for routing. With
+# 65 ps, rebuild_11's routed trees spread a register on a port path 41.8 ps ahead of scan_clk's mean in
+# shift (sign-off's bar is 40 ps).
+set clock_window_ps 55
 
 # Delay the early leaves of a tree so that every sink lies within a window below the latest one. The tree
 # builder balances the clock gates' branches against the free-running ones coarsely, and the gated branches
