@@ -227,3 +227,269 @@ clocks and the power recovery in the last repair.
 ``make check-hold-buffers`` runs ``scripts/hold_buffers.tcl`` on the final
 database with a bound of 2,400. On release 1.1's final database it printed
 ``FAIL hold buffers: 4832, bound 2400`` and ended with exit status 1.
+
+The baseline: rebuild_10
+------------------------
+
+``make signoff`` from a clean clone of commit e1e6b74 (release 1.1 folded into
+the sources, 1.1's flow) with an empty build folder and only ``PATH`` and an
+empty ``HOME`` set ran 9,831 s. ``signoff run`` ended ``SIGNOFF PASS
+whittling_chn: 29 passed``, so the fold kept every limit of the statement of
+work. The make ended with exit status 2, because the views' read-back failed
+in shift at SS: ``FAIL whittling_chn_shift_ss: scan_en setup: block 0.0 ps,
+model -235.3 ps``. The flat block's 0.0 ps is the clock controllers' shift
+latch (``u_dsp_occ.shift_latched``) borrowing 52 ps of its transparent phase
+at the end of the scan-enable tree, which the timing model can't represent.
+Setup at SS in shift is 0.0 ps for the same reason, against release 1.1's
++129.8 ps, and hold at FF is +5.5 ps, under 1.1's +6.4 ps. All other own
+checks passed, and the pins equal release 1.1's.
+
+Hold buffers by class after each stage that adds them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - scan
+     - SRAM
+     - crossing
+     - port
+     - functional
+     - total
+   * - 4_2_func
+     - 849
+     - 621
+     - 0
+     - 336
+     - 2,440
+     - 4,246
+   * - 4_3_shift
+     - 903
+     - 621
+     - 11
+     - 356
+     - 2,859
+     - 4,750
+   * - 4_cts
+     - 903
+     - 621
+     - 11
+     - 356
+     - 2,860
+     - 4,751
+   * - 5_1_grt
+     - 956
+     - 621
+     - 11
+     - 356
+     - 2,860
+     - 4,804
+   * - 5_3_eco and 6_final
+     - 957
+     - 621
+     - 11
+     - 356
+     - 2,875
+     - 4,820
+
+Sign-off's figures (power in func mode at TT over the bench's workload; the
+SRAMs count their Liberty power and 2 mW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (rebuild_9)
+     - baseline (rebuild_10)
+     - rebuild_11
+   * - power_mw
+     - 98.50
+     - 98.31
+     - 90.50
+   * - clock_power_mw
+     - 12.74
+     - 12.48
+     - 5.07
+   * - sequential_power_mw
+     - 11.92
+     - 11.92
+     - 12.07
+   * - combinational_power_mw
+     - 5.78
+     - 5.86
+     - 5.31
+   * - macro_power_mw
+     - 68.05
+     - 68.06
+     - 68.06
+   * - leakage_power_mw
+     - 1.45
+     - 1.45
+     - 1.40
+   * - cell_area_um2
+     - 10,240.9
+     - 10,211.8
+     - 9,725.4
+   * - standard cells
+     - 67,324
+     - 66,954
+     - 61,616
+   * - hold buffers
+     - 4,832
+     - 4,820
+     - 1,613
+
+``scripts/power_groups.py`` on sign-off's ``power/instances.tsv`` (which holds
+the instances' Liberty power, without the SRAMs' 2 mW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 cells
+     - 1.1 (mW)
+     - baseline cells
+     - baseline (mW)
+     - rebuild_11 cells
+     - rebuild_11 (mW)
+   * - SRAMs
+     - 10
+     - 48.05
+     - 10
+     - 48.06
+     - 10
+     - 48.06
+   * - clock tree buffers
+     - 3,031
+     - 12.66
+     - 2,952
+     - 12.41
+     - 677
+     - 4.99
+   * - flops, latches and clock gates
+     - 12,186
+     - 11.96
+     - 12,186
+     - 11.95
+     - 12,186
+     - 12.10
+   * - logic
+     - 41,412
+     - 2.88
+     - 41,455
+     - 2.91
+     - 41,531
+     - 2.92
+   * - repair and port buffers
+     - 5,863
+     - 2.29
+     - 5,541
+     - 2.30
+     - 5,609
+     - 2.29
+   * - hold buffers
+     - 4,832
+     - 0.66
+     - 4,820
+     - 0.69
+     - 1,613
+     - 0.15
+
+In the baseline the ten SRAMs take the first ten places (6.19 mW each for the
+128-word register files down to 2.82 mW for each packet bank), and the next
+ten are leaf drivers of the dsp and pkt trees (``BUFx16f_ASAP7_75t_SL``,
+0.025 to 0.042 mW each).
+
+Setup and hold slack (ps, sign-off's extraction, 5% OCV; setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - run
+     - SS
+     - TT
+     - FF
+   * - func
+     - rebuild_10
+     - +11.2 / +19.2
+     - +176.1 / +11.3
+     - +227.0 / +5.5
+   * - shift
+     - rebuild_10
+     - 0.0 / +19.1
+     - 0.0 / +11.3
+     - +119.6 / +5.5
+   * - capture
+     - rebuild_10
+     - +11.2 / +19.1
+     - +172.3 / +11.3
+     - +223.8 / +5.5
+   * - func
+     - rebuild_11
+     - +9.8 / +27.4
+     - +139.2 / +14.7
+     - +200.3 / +1.0
+   * - shift
+     - rebuild_11
+     - 0.0 / -17.2
+     - +105.1 / -25.6
+     - +190.5 / -26.7
+   * - capture
+     - rebuild_11
+     - +9.8 / +27.4
+     - +135.0 / +14.7
+     - +196.8 / +1.0
+
+Skew and insertion delay in the baseline (``make check-clocks``, ps, SS / FF):
+func dsp skew 60.3 / 44.7, pkt 48.0 / 43.9, cfg 2.6 / 2.1, insertion dsp
+271.2 / 179.2, pkt 282.7 / 191.8; shift scan_clk skew 74.1 / 52.7; capture
+dsp skew 60.3 / 44.7, pkt 50.1 / 43.9, insertion dsp 311.2 / 204.0, pkt 321.9
+/ 214.5.
+
+The first recovery run: rebuild_11
+----------------------------------
+
+``make signoff`` from a clean clone of commit 3ac4a7a (the flow of trials D
+and H) ran to its sign-off, which ended ``SIGNOFF FAIL``: 22 passed, and
+routing, lvs, parasitics, slack, clocks, goals and faults failed. The
+recovery's own aims held: power 90.50 mW (goal at most 93.5), cell area
+9,725.4 um2 (at most 9,900) and 1,613 hold buffers (at most 2,400). Hold
+buffers by class (scan / SRAM / crossing / port / functional): 1,282 after the
+func repair (480 / 4 / 0 / 334 / 464), 1,594 after the shift repair, 1,597
+after the global-route repair and 1,613 after the routed ECO (492 / 4 / 1 /
+355 / 761). 1,611 of them are ``HB4xp67_ASAP7_75t_R``, and later repairs sized
+two up to ``BUFx3_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_SL``.
+
+What failed, and its cause:
+
+- One net open (``net12672``, an ``HB4xp67`` that the ECO's capture-mode hold
+  session added, to a scan input): the ECO's routing ended with 0 violations
+  and left that net without wires. The ECO stage now checks that every
+  changed net has wires, routes those without once more, and stops if any
+  is still without.
+- Hold in shift, -26.7 ps at FF, ``scan_en`` to ``SE`` pins of
+  ``u_packetizer.u_pool.queue_entry``: the ECO's slew repair ran after the
+  shift session and sized that path's hold buffer from ``BUFx2`` to
+  ``BUFx3``. Slew repair and clock leaf sizing now run in a session of their
+  own (``flow/eco_drv.tcl``) ahead of the hold sessions.
+- Hold at FF +1.0 ps in func and capture, under the goal of +6.4 ps, after the
+  ECO's 5 ps margin on its own extraction: the margin is now 10 ps.
+- Setup at SS in shift 0.0 ps (goal +7.4 ps): the shift latch's borrowing, as
+  in the baseline. The latch now takes ``scan_en`` through a buffer of its own
+  placed at the port's buffer.
+- Clock slew at TT 88.9 ps on 59 clock pins (limit 60 ps): leaves 80 um
+  across. Leaves are now at most 60 um across (trial A's 30 sinks within
+  60 um). The SRAM branches' buffers had up to 143 ps, and are now
+  ``BUFx16f``.
+- Skew: dsp 88.8 ps in func and capture and scan_clk 107.8 ps in shift
+  (target 80 ps), from SRAM branches that the routed tree clocked 34 ps ahead
+  of the earliest register, and a register on a port path 41.8 ps ahead of
+  scan_clk's mean in shift (bar 40 ps). The SRAM branches must now stay 15 ps
+  after their domain's earliest register, and the balance window is 55 ps.
+- ``make check-clocks`` failed on the database itself, so sign-off's planted
+  clock fault could not be judged (``faults`` 8 of 9).
+
+The second recovery run, rebuild_12, takes these fixes from the tree stage
+on (commit e30d039), on rebuild_11's synthesis, placement and chains, which
+the fixes leave as they were.
