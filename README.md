@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 (in progress, commit 3ac4a7a) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (e30d039, in progress) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -171,21 +171,33 @@ Open:
 - Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
   1.1 function): release 1.1 is folded into the sources (commit e1e6b74), with
   the locked 1.1 bench, whose runs pass 18 of 18 on the folded RTL. The
-  baseline run of the folded sources with 1.1's flow (`rebuild_10`, commit
-  e1e6b74) and the first full run of the recovery flow (`rebuild_11`, commit
-  3ac4a7a) are in progress. The recovery changes the hold cell, the clock
-  trees' leaves, the chain order and the SRAM clocks
-  (`runs/recovery_record.rst`); at the tree and repair stages it took hold
-  buffers from 4,751 to 1,857 and cell area from 10,200 to 9,732 um2. Its targets (from 1.1's recorded figures): hold buffers
-  at most 2,400 (1.1: 4,832), cell area at most 9,900 um2 (10,240.9), power
-  at most 93.5 mW (98.50), setup at SS and hold at FF no worse than 1.1's
-  +7.4 and +6.4 ps, with every target of the statement of work still held
-  and 1.1's outline, pins and pin order.
+  baseline, `make signoff` of a clean clone of e1e6b74 with 1.1's flow
+  (`rebuild_10`), ended `SIGNOFF PASS whittling_chn: 29 passed` with 4,820
+  hold buffers, 98.31 mW and 10,211.8 um2, and failed one own check, the
+  views' read-back of `scan_en` in shift (the clock controllers' shift latch
+  borrows 52 ps, which the timing model can't show). The first recovery run
+  (`rebuild_11`, commit 3ac4a7a) reached 1,613 hold buffers, 90.50 mW and
+  9,725.4 um2, all within the 1.2 goals, but sign-off failed on one open net
+  left by the routed ECO, shift hold on `scan_en` (-26.7 ps at FF), hold at FF
+  under 1.1's +6.4 ps, clock slew at TT (88.9 ps) and skew (dsp 88.8 ps). The
+  second run (`rebuild_12`, commit e30d039, from the tree stage on
+  `rebuild_11`'s placement) takes a fix for each cause
+  (`runs/recovery_record.rst`) and is in progress. Release 1.2 is not made:
+  its `make signoff` from a clean checkout and its `--release` run are open.
 - `tb/pending` (the open-items list, which moved from `signoff/pending`)
   holds only the locked row `*`; no locked limit was found to misstate the
   requirements. The weaknesses below stand.
 
 Known weaknesses:
+- Release 1.2's tree stage places each SRAM clock branch by arrivals on
+  placement wires. On `rebuild_11` the routed tree clocked one branch 34 ps
+  earlier than that estimate, so the branches now keep 15 ps from their
+  domain's earliest register; no run has yet shown that this is enough.
+- The flow's own extraction read hold at FF up to 4 ps better than sign-off
+  after the routed ECO (+5 ps there, +1.0 ps in sign-off on `rebuild_11`); the
+  ECO's margin is now 10 ps.
+- `rebuild_12` reuses `rebuild_11`'s synthesis, placement and chains, so it is
+  not a run from a clean checkout.
 - The ECO's routing uses the router's step mode (`-single_step_dr` and
   `drt::step_dr`), which the router's Tcl marks as meant for algorithm
   development, and it holds the routed nets' non-default rule off while it
