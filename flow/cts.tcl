@@ -49,10 +49,9 @@ foreach inst [$block getInsts] {
     error "clock: [$inst getName]/D has no driver"
   }
   lassign [$driver getAvgXY] found x y
-  set name [$inst getName]_scan_en
   insert_buffer -load_pins [sta::find_pin [$inst getName]/D] -buffer_cell BUFx12_ASAP7_75t_SL \
-    -buffer_name ${name}_buffer -net_name ${name}_net
-  set buffer [$block findInst ${name}_buffer]
+    -buffer_name scan_en_latch_buffer -net_name scan_en_latch_net
+  set buffer [[net_driver [[$inst findITerm D] getNet]] getInst]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   puts "clock: [$inst getName]/D on its own scan_en buffer next to [[$driver getInst] getName]"
 }
