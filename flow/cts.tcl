@@ -43,17 +43,27 @@ foreach inst [$block getInsts] {
   if {![string match DLL* [[$inst getMaster] getName]] || ![regexp {^u_(dsp|pkt)_occ\.} [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm D] getNet]
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} {
-    error "clock: [$inst getName]/D has no driver"
+  set top [[$inst findITerm D] getNet]
+  while {![llength [$top getBTerms]]} {
+    set driver [net_driver $top]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      error "clock: [$inst getName]/D is not buffered from a port"
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      break
+    }
+    set top $input
   }
+  set driver [net_driver $top]
   lassign [$driver getAvgXY] found x y
   insert_buffer -load_pins [sta::find_pin [$inst getName]/D] -buffer_cell BUFx12_ASAP7_75t_SL \
     -buffer_name scan_en_latch_buffer -net_name scan_en_latch_net
   set buffer [[net_driver [[$inst findITerm D] getNet]] getInst]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $top
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  puts "clock: [$inst getName]/D on its own scan_en buffer next to [[$driver getInst] getName]"
+  puts "clock: [$inst getName]/D on its own scan_en buffer from [$top getName], next to [[$driver getInst] getName]"
 }
 
 # Buffer test_mode and scan_en to the controllers, which now sit at the clock ports. Both are constant
