@@ -289,6 +289,39 @@ views, with a 10% derate on the macros, so they are estimates.
        6, 2, 0), 0 antenna; ``SIGNOFF PASS`` for both configurations, and
        every own check passes
      - 10,241 (67,324 standard cells in the 1.1 database)
+   * - recovery trials A to H
+     - before 3ac4a7a
+     - the tree and repair stages on ``rebuild_10``'s placement, each trial
+       a change of the hold cell, the leaves, the chain order or the SRAM
+       clocks (``recovery_record.rst``)
+     - +0.2 / +7.6 (A), 0.0 / +9.4 (D), estimated
+     - 0
+     - +10.0 (the repair's margin)
+     - not routed
+     - not routed
+     - 9,777 (A), 9,732 (D); hold buffers 1,859 and 1,857 against 4,751
+   * - rebuild_10
+     - e1e6b74
+     - ``make signoff`` from a clean clone: the baseline, release 1.1 folded
+       into the sources with 1.1's flow
+     - setup met, worst +11.2 (func and capture, SS); shift 0.0 at SS and TT
+       (the shift latch's borrowing)
+     - 0
+     - met, worst +5.5 (FF)
+     - 0
+     - 0; ``SIGNOFF PASS`` (29 passed); the views' read-back failed on
+       ``scan_en`` in shift at SS
+     - 10,212 (66,954 standard cells, 4,820 hold buffers, 98.31 mW)
+   * - rebuild_11
+     - 3ac4a7a
+     - ``make signoff`` from a clean clone: the first recovery run
+     - met, worst +9.8 (func and capture, SS); shift 0.0 at SS
+     - 0
+     - shift -26.7 (FF, ``scan_en``), func and capture +1.0 (FF)
+     - 0
+     - one net open after the routed ECO; ``SIGNOFF FAIL`` (routing, lvs,
+       parasitics, slack, clocks, goals, faults)
+     - 9,725 (61,616 standard cells, 1,613 hold buffers, 90.50 mW)
 
 Records
 -------

@@ -491,5 +491,12 @@ What failed, and its cause:
   clock fault could not be judged (``faults`` 8 of 9).
 
 The second recovery run, rebuild_12, takes these fixes from the tree stage
-on (commit e30d039), on rebuild_11's synthesis, placement and chains, which
-the fixes leave as they were.
+on (commit edee710), on rebuild_11's synthesis, placement and chains, which
+the fixes leave as they were. Its tree stage was started three times: the
+first stopped on EST-0104 (the latch's buffer was inserted before the
+parasitics were estimated again), the second on a buffer name that
+``insert_buffer`` had numbered, and the third found the latch's first buffer
+at the end of the enable's tree and now takes the port buffer's own net. With
+the 15 ps guard and the 55 ps balance window, which raised the dsp domain's
+earliest register from 202.4 to 217.7 ps at SS, 2 of 16 SRAM clock pins move
+up their trees (against 13 in rebuild_11).

@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (e30d039, in progress) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, in progress) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -180,7 +180,7 @@ Open:
   9,725.4 um2, all within the 1.2 goals, but sign-off failed on one open net
   left by the routed ECO, shift hold on `scan_en` (-26.7 ps at FF), hold at FF
   under 1.1's +6.4 ps, clock slew at TT (88.9 ps) and skew (dsp 88.8 ps). The
-  second run (`rebuild_12`, commit e30d039, from the tree stage on
+  second run (`rebuild_12`, commit edee710, from the tree stage on
   `rebuild_11`'s placement) takes a fix for each cause
   (`runs/recovery_record.rst`) and is in progress. Release 1.2 is not made:
   its `make signoff` from a clean checkout and its `--release` run are open.
