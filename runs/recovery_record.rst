@@ -498,5 +498,5 @@ parasitics were estimated again), the second on a buffer name that
 ``insert_buffer`` had numbered, and the third found the latch's first buffer
 at the end of the enable's tree and now takes the port buffer's own net. With
 the 15 ps guard and the 55 ps balance window, which raised the dsp domain's
-earliest register from 202.4 to 217.7 ps at SS, 2 of 16 SRAM clock pins move
+earliest register after balancing from 201.3 to 217.7 ps at SS, 2 of 16 SRAM clock pins move
 up their trees (against 13 in rebuild_11).
