@@ -322,6 +322,16 @@ views, with a 10% derate on the macros, so they are estimates.
      - one net open after the routed ECO; ``SIGNOFF FAIL`` (routing, lvs,
        parasitics, slack, clocks, goals, faults)
      - 9,725 (61,616 standard cells, 1,613 hold buffers, 90.50 mW)
+   * - rebuild_12
+     - edee710
+     - from the tree stage on ``rebuild_11``'s placement: the second
+       recovery run, stopped in the routed ECO
+     - routed, flow's extraction: +14.9 (dsp), +5.3 (pkt) at SS
+     - 0
+     - +0.5 (FF, flow's extraction, before the ECO)
+     - 0
+     - the ECO left 52 of its hold buffers' nets without wires and stopped
+     - 9,761 at ``4_cts`` (1,885 hold buffers routed)
 
 Records
 -------

@@ -500,3 +500,19 @@ at the end of the enable's tree and now takes the port buffer's own net. With
 the 15 ps guard and the 55 ps balance window, which raised the dsp domain's
 earliest register after balancing from 201.3 to 217.7 ps at SS, 2 of 16 SRAM clock pins move
 up their trees (against 13 in rebuild_11).
+
+The second recovery run: rebuild_12
+-----------------------------------
+
+The tree stage gave a dsp skew of 53.5 ps and pkt 57.7 ps at SS (rebuild_11:
+69.1 and 57.5), the shift latch took ``scan_en`` from the port buffer's net,
+and the repairs left 1,873 hold buffers at ``4_cts`` (521 / 169 / 2 / 352 /
+829) and 9,761.1 um2 of cells; routing kept 1,885 and reached the routed
+database with setup at +14.9 ps (dsp) and +5.3 ps (pkt) at SS on the flow's
+extraction. The routed ECO then stopped the build, as its new check is meant
+to: its shift session added 196 hold buffers (worst hold -5.6 ps before, with
+the 10 ps margin), and after routing 52 of their output nets had no wires.
+Routing them again once left the same 52 without wires, and the stage ended
+with ``eco: 52 changed nets still have no wires``. So rebuild_12 has no final
+database and no sign-off run. Why the router leaves new nets of the hold
+sessions unrouted (one in rebuild_11, 52 here) was not traced.

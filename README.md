@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, in progress) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, stopped in the routed ECO) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -182,8 +182,12 @@ Open:
   under 1.1's +6.4 ps, clock slew at TT (88.9 ps) and skew (dsp 88.8 ps). The
   second run (`rebuild_12`, commit edee710, from the tree stage on
   `rebuild_11`'s placement) takes a fix for each cause
-  (`runs/recovery_record.rst`) and is in progress. Release 1.2 is not made:
-  its `make signoff` from a clean checkout and its `--release` run are open.
+  (`runs/recovery_record.rst`): its trees came out with 53.5 and 57.7 ps of
+  skew and 1,885 hold buffers at routing, but the routed ECO's new check
+  stopped it, because 52 nets of the hold buffers that its shift session added
+  came out of the ECO's routing without wires (cause not traced). Release 1.2
+  is not made: the ECO's routing of new nets, a full run to sign-off, `make
+  signoff` from a clean checkout and the `--release` run are open.
 - `tb/pending` (the open-items list, which moved from `signoff/pending`)
   holds only the locked row `*`; no locked limit was found to misstate the
   requirements. The weaknesses below stand.
@@ -196,6 +200,10 @@ Known weaknesses:
 - The flow's own extraction read hold at FF up to 4 ps better than sign-off
   after the routed ECO (+5 ps there, +1.0 ps in sign-off on `rebuild_11`); the
   ECO's margin is now 10 ps.
+- The routed ECO's detailed routing leaves some nets of the hold buffers that
+  its separate hold sessions add without wires (one in `rebuild_11`, which
+  only sign-off's open check saw, and 52 in `rebuild_12`); the stage now
+  stops on them, and their cause is open.
 - `rebuild_12` reuses `rebuild_11`'s synthesis, placement and chains, so it is
   not a run from a clean checkout.
 - The ECO's routing uses the router's step mode (`-single_step_dr` and
