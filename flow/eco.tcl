@@ -74,10 +74,13 @@ write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, routed, 
 # and put back afterwards. Its widths are the layers' own, so no shape changes.
 #
 # The router then runs step by step (-single_step_dr, which the router's Tcl marks as meant for algorithm
-# development, and drt::step_dr) in its incremental mode only, which routes the nets without wires (the
+# development, and drt::step_dr) in its incremental mode first, which routes the nets without wires (the
 # new and changed ones) and never rips up a routed net. Its first two steps pass over the die to route
-# and check; each later step works only where markers are left. Violations left after the last step
-# stop the stage.
+# and check; each later step works only where markers are left. On rebuild_12's database one M2 short
+# outlived all seven incremental steps, since they may not move the routed net in it; two last steps
+# (rip-up mode 0) may rip up and reroute the nets at the markers that are left, and only those. A net
+# rerouted there is routed without its non-default rule, which is held off (below). Violations left
+# after the last step stop the stage.
 #
 # The router can stop with DRT-1231 (a pin without an access point) on a net next to a new cell that the
 # ECO did not touch: that net's wires are destroyed, so that the router takes it from its guides, and
@@ -85,7 +88,7 @@ write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, routed, 
 # from the log, stops the stage.
 #
 # Steps: worker size in global cells, offset, maze iterations, DRC cost, marker cost, fixed shape cost,
-# marker decay, rip-up mode (3: incremental) and whether to follow the guides.
+# marker decay, rip-up mode (3: incremental; 0: the nets at markers) and whether to follow the guides.
 set eco_route_steps {
   {7 0 3 8 0 8 0.95 3 1}
   {7 -2 3 8 8 8 0.95 3 1}
@@ -94,6 +97,8 @@ set eco_route_steps {
   {7 -1 8 8 32 16 0.95 3 0}
   {7 -3 8 8 32 16 0.95 3 0}
   {7 -5 8 8 32 16 0.95 3 0}
+  {7 0 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0}
 }
 # A fault trial may keep only the first steps (ECO_ROUTE_STEP_COUNT), to see the stage stop on violations
 if {[info exists ::env(ECO_ROUTE_STEP_COUNT)]} {
@@ -128,7 +133,7 @@ proc route_eco_nets {block steps} {
     puts "eco: routing attempt $attempt, non-default rule held off [expr {[llength $held] / 2}] routed nets"
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -verbose 1 -single_step_dr
+      detailed_route -verbose 1 -single_step_dr -output_drc $::report_dir/5_3_eco_route_drc.rpt
       set violations -1
       foreach step $steps {
         drt::step_dr {*}$step
@@ -174,14 +179,50 @@ proc route_eco_nets {block steps} {
   }
 }
 
-# Remember each routed instance and its master, to find new and resized cells afterwards
+# Remember each routed instance and its master, to find new and resized cells afterwards, and each
+# routed net's name, to find the nets that the sessions above created
 array set master_before {}
+array set routed_net {}
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $build_dir/5_route.odb
 foreach inst [[[$routed_db getChip] getBlock] getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+foreach net [[[$routed_db getChip] getBlock] getNets] {
+  set routed_net([$net getName]) 1
+}
 odb::dbDatabase_destroy $routed_db
+
+# Create a net anew under its own name, with its pins, inside the global router's incremental window.
+#
+# The global router's incremental mode doesn't take every net that a session before it created: on
+# rebuild_12's database, with a pin of each changed net connected again inside the window, 52 of the
+# 424 changed nets (hold and slew buffers' nets from the sessions above) got no routing guides, so the
+# detailed router left them without wires, in each of two rounds; which nets it leaves out was not
+# traced. The same 52 nets, created anew inside a second window, all got guides. So every net that the
+# sessions above created is created anew inside the window, and a net that still has no guides after
+# the window stops the stage before detailed routing.
+proc recreate_net {block net} {
+  set name [$net getName]
+  $net rename ${name}_eco_old
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+# A net with two or more pins, so one that needs wires
+proc net_needs_wires {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
 
 # Free the sites, and route the changed nets incrementally
 remove_fillers
@@ -233,21 +274,34 @@ foreach inst [$block getInsts] {
 }
 set touched_nets [lsort -unique $touched_nets]
 
-# Reconnect a pin of each touched net, so that global routing also takes the nets that the hold sessions
-# changed before it started
-foreach net $touched_nets {
+# Destroy each touched net's wires. A net that the sessions above created is created anew (recreate_net);
+# on each other touched net a pin is connected again, so that global routing takes it too.
+set recreated 0
+set touched_nets [lmap net $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {![info exists routed_net([$net getName])]} {
+    incr recreated
+    recreate_net $block $net
+  } else {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set net
   }
-}
-puts "eco: $added cells added, $resized resized, [llength $touched_nets] nets to reroute"
+}]
+puts "eco: $added cells added, $resized resized, [llength $touched_nets] nets to reroute, $recreated of them created anew"
 global_route -end_incremental
+
+# Every touched net that needs wires must have guides now
+set unguided [lmap net $touched_nets { expr {[net_needs_wires $net] && ![llength [$net getGuides]] ? [$net getName] : [continue]} }]
+if {[llength $unguided]} {
+  error "eco: global routing left [llength $unguided] changed nets without guides: [join $unguided { }]"
+}
 
 # Pass the routed database through where nothing changed
 if {$added + $resized == 0} {
@@ -265,7 +319,7 @@ route_eco_nets $block $eco_route_steps
 # Every touched net must have wires. On rebuild_11 the router left a capture-mode hold buffer's output
 # net without any, and only sign-off's open check saw it. Such nets go back to global routing once.
 for {set round 1} {1} {incr round} {
-  set unrouted [lmap net $touched_nets { expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $net : [continue]} }]
+  set unrouted [lmap net $touched_nets { expr {[$net getWire] eq "NULL" && [net_needs_wires $net] ? $net : [continue]} }]
   if {![llength $unrouted]} {
     break
   }
@@ -274,12 +328,9 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco: [llength $unrouted] changed nets have no wires, routing them again: [join [lmap net $unrouted { $net getName }] { }]"
   global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set renewed [lmap net $unrouted { recreate_net $block $net }]
   global_route -end_incremental
+  set touched_nets [concat [lmap net $touched_nets { expr {[lsearch -exact $unrouted $net] < 0 ? $net : [continue]} }] $renewed]
   route_eco_nets $block $eco_route_steps
 }
 check_antennas -verbose
