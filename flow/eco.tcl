@@ -8,10 +8,11 @@
 #    case analysis is lifted for one repair_design on the extracted wires.
 # 2. Clock slew: each clock leaf driver whose sinks see over 55 ps at TT (sign-off's limit is 60 ps) moves
 #    to the next larger SLVT clock buffer.
-# 3. Hold: each mode in turn, on the extracted wires, repairs hold where routing left it under 10 ps. This
-#    extraction can read hold better than sign-off's: with a 5 ps margin, sign-off's worst hold at FF was
-#    +6.4 ps on rebuild_9, +5.5 ps on rebuild_10 and +1.0 ps on rebuild_11, so the margin is 10 ps. The
-#    routing below routes only the changed nets, so a margin costs a few buffers.
+# 3. Hold: each mode in turn, on the extracted wires and at the fast corner alone (flow/eco_hold.tcl),
+#    repairs hold where routing left it under 10 ps, with plain buffers. This extraction can read hold
+#    better than sign-off's: with a 5 ps margin, sign-off's worst hold at FF was +6.4 ps on rebuild_9,
+#    +5.5 ps on rebuild_10 and +1.0 ps on rebuild_11, so the margin is 10 ps. The routing below routes
+#    only the changed nets, so a margin costs a few buffers.
 set start [clock seconds]
 source flow/$::env(BLOCK)/setup.tcl
 
@@ -38,8 +39,8 @@ file delete $eco_input
 exec env IN=$build_dir/5_route.odb OUT=$eco_input SPEF=$build_dir/5_route.spef SLEW_LIST=$slew_list \
   openroad -no_init -no_splash -exit flow/eco_drv.tcl >@ stdout 2>@ stderr
 
-# 3. Repair hold in shift and capture, a session each, since a mode's constraints can't be replaced
-foreach mode {shift capture} {
+# 3. Repair hold in shift, capture and func, a session each, since a mode's constraints can't be replaced
+foreach mode {shift capture func} {
   set output $build_dir/5_3_eco_$mode.odb
   file delete $output
   exec env MODE=$mode IN=$eco_input OUT=$output SPEF=$build_dir/5_route.spef MARGIN_PS=$eco_hold_margin_ps \
@@ -61,7 +62,7 @@ set_wire_rc -clock -layer $wire_rc_clock_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 read_spef $build_dir/5_route.spef
-write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, routed, before the ECO" \
+write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, after the ECO's repairs, before legalization and routing, routed stage's wires" \
   {max slow setup min slow hold min fast hold}
 
 # Detailed routing of the changed nets only.
@@ -228,14 +229,6 @@ proc net_needs_wires {net} {
 remove_fillers
 global_route -start_incremental
 set touched_nets {}
-
-# 3. Repair hold in the functional mode, after the other modes' sessions above
-set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: func mode, worst hold %.1f ps before repair" $worst]
-if {$worst < $eco_hold_margin_ps} {
-  allow_hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin_ps
-}
 
 # Legalize: only new and resized cells move, the others stay locked
 set locked {}
