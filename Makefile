@@ -127,7 +127,8 @@ $(BUILD)/eco.inputs: FORCE $(BUILD)/5_route.odb
 	$(call record,$(BUILD)/route.inputs flow/eco.tcl flow/eco_drv.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_1.log
+	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 # Final database, DEF, netlist and GDS, with the wire rectangles that the DEF's paths lose
 final: $(BUILD)/6_final.gds

@@ -13,8 +13,28 @@
 #    better than sign-off's: with a 5 ps margin, sign-off's worst hold at FF was +6.4 ps on rebuild_9,
 #    +5.5 ps on rebuild_10 and +1.0 ps on rebuild_11, so the margin is 10 ps. The routing below routes
 #    only the changed nets, so a margin costs a few buffers.
+#
+# The stage runs in two rounds, a session each (ECO_ROUND 1 and 2, from the Makefile). Round 1 takes the
+# routed database (5_route) through steps 1 to 3 and routes and extracts the result (5_3_eco_1). Round 2
+# repeats step 3 alone on round 1's own extraction and writes 5_3_eco. The hold sessions of round 1 time
+# the nets that the slew repair split with their routed wires from before the split: on rebuild_12's
+# database, shift hold on scan_en to u_packetizer.u_pool.queue_entry[31][4]/SE read over 10 ps there and
+# -1.3 ps on the extraction after routing (sign-off read -0.03 ps on an earlier trial). Round 2 sees the
+# routed wires of every change; with nothing under the margin it passes round 1's database through.
 set start [clock seconds]
 source flow/$::env(BLOCK)/setup.tcl
+set eco_round $::env(ECO_ROUND)
+if {$eco_round == 1} {
+  set eco_from $build_dir/5_route
+  set eco_to $build_dir/5_3_eco_1
+} elseif {$eco_round == 2} {
+  set eco_from $build_dir/5_3_eco_1
+  set eco_to $build_dir/5_3_eco
+} else {
+  error "eco: ECO_ROUND must be 1 or 2, not $eco_round"
+}
+set tag [file tail $eco_to]
+puts "eco: round $eco_round, from [file tail $eco_from] to $tag"
 
 # The ECO's routing runs on 14 threads, as the route stage does, since nothing else of the build runs beside it
 set eco_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
@@ -27,23 +47,26 @@ source flow/lib/reports.tcl
 source flow/clock_report.tcl
 source flow/lib/padding.tcl
 
-# Find the clock leaf drivers over the slew target at TT, in a session of that corner alone
-set slew_list $report_dir/5_3_eco_clock_slew.txt
-exec env IN=$build_dir/5_route.odb SPEF=$build_dir/5_route.spef OUT=$slew_list LIMIT_PS=$clock_slew_target_ps \
-  openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
+set eco_input $eco_from.odb
+if {$eco_round == 1} {
+  # Find the clock leaf drivers over the slew target at TT, in a session of that corner alone
+  set slew_list $report_dir/5_3_eco_clock_slew.txt
+  exec env IN=$eco_from.odb SPEF=$eco_from.spef OUT=$slew_list LIMIT_PS=$clock_slew_target_ps \
+    openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
 
-# 1 and 2. Repair slew and capacitance and size the listed clock leaf drivers, in a session ahead of the
-# hold repair
-set eco_input $build_dir/5_3_eco_drv.odb
-file delete $eco_input
-exec env IN=$build_dir/5_route.odb OUT=$eco_input SPEF=$build_dir/5_route.spef SLEW_LIST=$slew_list \
-  openroad -no_init -no_splash -exit flow/eco_drv.tcl >@ stdout 2>@ stderr
+  # 1 and 2. Repair slew and capacitance and size the listed clock leaf drivers, in a session ahead of the
+  # hold repair
+  set eco_input ${eco_to}_drv.odb
+  file delete $eco_input
+  exec env IN=$eco_from.odb OUT=$eco_input SPEF=$eco_from.spef SLEW_LIST=$slew_list \
+    openroad -no_init -no_splash -exit flow/eco_drv.tcl >@ stdout 2>@ stderr
+}
 
 # 3. Repair hold in shift, capture and func, a session each, since a mode's constraints can't be replaced
 foreach mode {shift capture func} {
-  set output $build_dir/5_3_eco_$mode.odb
+  set output ${eco_to}_$mode.odb
   file delete $output
-  exec env MODE=$mode IN=$eco_input OUT=$output SPEF=$build_dir/5_route.spef MARGIN_PS=$eco_hold_margin_ps \
+  exec env MODE=$mode IN=$eco_input OUT=$output SPEF=$eco_from.spef MARGIN_PS=$eco_hold_margin_ps \
     openroad -no_init -no_splash -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
   if {[file exists $output]} {
     set eco_input $output
@@ -61,8 +84,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $wire_rc_clock_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-read_spef $build_dir/5_route.spef
-write_timing_summary $report_dir/5_3_eco_before_summary.txt "mode func, after the ECO's repairs, before legalization and routing, routed stage's wires" \
+read_spef $eco_from.spef
+write_timing_summary $report_dir/${tag}_before_summary.txt "mode func, after the ECO's repairs, before legalization and routing, routed stage's wires" \
   {max slow setup min slow hold min fast hold}
 
 # Detailed routing of the changed nets only.
@@ -134,7 +157,7 @@ proc route_eco_nets {block steps} {
     puts "eco: routing attempt $attempt, non-default rule held off [expr {[llength $held] / 2}] routed nets"
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -verbose 1 -single_step_dr -output_drc $::report_dir/5_3_eco_route_drc.rpt
+      detailed_route -verbose 1 -single_step_dr -output_drc $::report_dir/${::tag}_route_drc.rpt
       set violations -1
       foreach step $steps {
         drt::step_dr {*}$step
@@ -185,7 +208,7 @@ proc route_eco_nets {block steps} {
 array set master_before {}
 array set routed_net {}
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/5_route.odb
+odb::read_db $routed_db $eco_from.odb
 foreach inst [[[$routed_db getChip] getBlock] getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
@@ -298,10 +321,10 @@ if {[llength $unguided]} {
 
 # Pass the routed database through where nothing changed
 if {$added + $resized == 0} {
-  file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
-  file copy -force $build_dir/5_route.spef $build_dir/5_3_eco.spef
+  file copy -force $eco_from.odb $eco_to.odb
+  file copy -force $eco_from.spef $eco_to.spef
   puts "eco: nothing to change, the routed database passes through"
-  report_stage_time eco $start
+  report_stage_time "eco round $eco_round" $start
   exit
 }
 
@@ -333,16 +356,16 @@ global_connect
 check_placement -verbose
 
 # Write the database before extraction, which drops the router's patches from the wires
-write_db $build_dir/5_3_eco.odb
+write_db $eco_to.odb
 
 # Time the patched design from extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-read_spef $build_dir/5_3_eco.spef
+write_spef $eco_to.spef
+read_spef $eco_to.spef
 report_parasitic_annotation
-write_timing_summary $report_dir/5_3_eco_summary.txt "mode func, routed, after the ECO" \
+write_timing_summary $report_dir/${tag}_summary.txt "mode func, routed, after the ECO" \
   {max slow setup min slow hold min fast hold}
-report_clock_trees $report_dir/5_3_eco_clocks.txt
-report_cell_summary $report_dir/5_3_eco_cells.txt
-save_layout_image $report_dir/5_3_eco.png
-report_stage_time eco $start
+report_clock_trees $report_dir/${tag}_clocks.txt
+report_cell_summary $report_dir/${tag}_cells.txt
+save_layout_image $report_dir/$tag.png
+report_stage_time "eco round $eco_round" $start

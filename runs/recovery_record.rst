@@ -516,3 +516,47 @@ Routing them again once left the same 52 without wires, and the stage ended
 with ``eco: 52 changed nets still have no wires``. So rebuild_12 has no final
 database and no sign-off run. Why the router leaves new nets of the hold
 sessions unrouted (one in rebuild_11, 52 here) was not traced.
+
+The routed ECO's two faults, traced on rebuild_12's database
+------------------------------------------------------------
+
+Both were traced on rebuild_12's own routed database and the ECO's session
+databases that it had written (``5_route``, ``5_3_eco_drv``, ``5_3_eco_shift``),
+with the ECO stage run again on them alone (about 16 minutes a trial, 14
+routing threads).
+
+Nets without guides. After the ECO's global routing, 52 of the 424 changed
+nets had no routing guides: the detailed router therefore left them without
+wires, in both of its rounds. All 52 were nets that the sessions ahead of the
+main one had created (hold buffers of the shift session, slew buffers of the
+routed slew repair); 159 other such nets got guides, and what sets the 52
+apart was not traced. Connecting a pin of each again inside the global
+router's incremental window, as the stage did, left them out again; created
+anew under the same name inside the window, all 52 got guides. The stage now
+creates every net that an earlier session made anew inside the window, and
+stops before detailed routing if a changed net still has no guides. The next
+trial routed all 424 nets, and left one M2 short that the seven incremental
+steps, which may not rip up a routed net, could not clear; two last steps
+that may reroute the nets at the remaining markers (rip-up mode 0) cleared it
+(0 violations, stage 936 s).
+
+Setup broken by the hold sessions. That trial's database read -80.0 ps (dsp)
+and -108.0 ps (pkt) of func setup at SS in the ECO's own extraction, and the
+sign-off run of its final database (not recorded with ``--record``) failed
+setup in func and capture at SS by 107 and 112 ps, on 182 endpoints. The
+worst paths each pass an ``HB4xp67`` (111 to 118 ps at SS) that the shift
+session had added (``axis_tready`` to ``axis_tdata[28]``,
+``u_pfb.history_q_c[11]`` to ``u_pfb.partial_q_d[80]``). The hold sessions
+loaded the slow and fast corners together; with both loaded, the clock
+controllers' generated clocks take the slow corner's latency up to their
+muxes at the fast corner too (the trap that ``signoff help closing`` names).
+In shift, the routed database had 198 endpoints under the 10 ps margin with
+both corners loaded, and 43 with the fast corner alone (worst -3.5 ps,
+``smp_sync`` to ``u_input.sample_sync``). Each of the 43 has at least 206 ps
+of func setup slack at SS. Each mode's hold session, func included, now loads
+the fast corner alone and repairs with plain buffers.
+
+The same sign-off run also read shift hold at FF of -0.03 ps on ``scan_en`` to
+``u_packetizer.u_pool.queue_entry[31][4]/SE``, on the net of a slew buffer
+(``load_slew13263``, 20 ``SE`` pins) that the routed slew repair had added
+ahead of the hold sessions.
