@@ -40,9 +40,14 @@ write_timing_summary $report_dir/5_1_grt_func_summary.txt "mode func, globally r
 
 # Repair from the global routes' parasitics, then route the moved cells' nets again. The routes read
 # about 50 ps slower on dsp_clk than the placement estimate that the tree stage repaired against.
+# Detailed routing and extraction gain back 16 ps on dsp_clk but only 5 ps on pkt_clk (rebuild_13:
+# -1.4 and 0.0 ps here, +14.9 and +5.3 ps on the routed database, where
+# u_packetizer.u_writer.lane_select[8] behind two BUFx2 at 120 to 148 ps of slew missed the 1.2 goal
+# of +7.4 ps). Setup repair here therefore keeps 10 ps over the global routes' estimate.
+set grt_setup_margin_ps 10
 set_dont_use $dont_use_cells
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $grt_setup_margin_ps
 allow_hold_cells
 repair_timing -hold -hold_margin 5
 global_route -start_incremental

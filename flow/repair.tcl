@@ -37,6 +37,21 @@ if {$mode eq "shift"} {
   set_input_delay {*}[at_mean_arrival scan_clk] -min -$port_extra_hold_ps \
     [get_ports {scan_in* dsp_rst_n pkt_rst_n cfg_rst_n}]
 }
+
+# pps is bounded by set_max_delay -ignore_clock_latency from an input delay whose reference register's
+# clock arrival counts into the data arrival, while the bound drops the capture clock's. Every ps that
+# routing adds to the dsp tree's mean arrival therefore comes off this path, unlike a register-to-register
+# path, which gains on both sides. With placement estimates the capture repair saw the path at +3.0 ps
+# (rebuild_13's 4_4_capture); sign-off read -9.7 ps at SS in capture after the ECO trial on rebuild_12's
+# routed database. The path carried a shift-mode hold cell (HB4xp67, 106 ps at SS). In func and capture
+# the repairs bound pps by the dsp period less this allowance, so setup repair keeps the path clear of
+# the later growth. It tightens only the flow's own check: the mode's constraints stand unchanged for
+# sign-off and the views.
+set pps_routing_allowance_ps 40
+if {$mode in {func capture}} {
+  set_max_delay -ignore_clock_latency [expr {[get_property [get_clocks dsp_clk] period] - $pps_routing_allowance_ps}] \
+    -from [get_ports pps]
+}
 if {"setup" in $checks} {
   repair_timing -setup -skip_last_gasp
 }
@@ -45,9 +60,24 @@ if {"hold" in $checks} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# Downsize and move to a higher Vt what keeps 10 ps of setup slack, to save power
+# Downsize and move to a higher Vt what keeps 10 ps of setup slack, to save power. Power recovery runs
+# in func alone, where the pps path has about 43 ps more slack than in capture, whose dsp clock passes
+# the controller's test select ahead of the reference register (rebuild_13's 4_4_capture: 317.4 ps
+# against 273.7 ps at SS). So it leaves the cells from pps to its synchronizer's first flop as the
+# capture repair sized them.
 if {"power" in $checks} {
+  # get_fanout lists the top instance too, for the port: keep the block's own instances
+  set pps_cone {}
+  foreach inst [get_fanout -from [get_ports pps] -flat -only_cells] {
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    if {$db_inst ne "NULL"} { lappend pps_cone $db_inst }
+  }
+  if {![llength $pps_cone]} { error "repair: no cell found from pps" }
+  puts "repair: [llength $pps_cone] cells from pps kept out of power recovery:\
+    [lsort [lmap inst $pps_cone {$inst getName}]]"
+  foreach inst $pps_cone { $inst setDoNotTouch 1 }
   repair_timing -recover_power 100 -setup_margin 10
+  foreach inst $pps_cone { $inst setDoNotTouch 0 }
 }
 
 # Legalize
