@@ -1,7 +1,8 @@
 # List the clock-tree drivers whose sinks see a slew over the limit at the typical corner, where the
 # clock slew limit of sign-off binds. One corner a session, from the routed stage's SPEF.
 #
-# Environment: IN (database), SPEF, OUT (list to write), LIMIT_PS (slew to stay under)
+# Environment: IN (database), SPEF, OUT (list to write: driver, its sinks' worst slew and its own output
+# slew, in ps), LIMIT_PS (slew to stay under)
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/checks.tcl
@@ -35,6 +36,7 @@ foreach pin $sinks {
   foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} {
       set driver [get_full_name [get_cells -of_objects $other]]
+      set driver_pin($driver) $other
     }
   }
   if {$driver eq ""} {
@@ -44,9 +46,12 @@ foreach pin $sinks {
     set worst($driver) $slew
   }
 }
+
+# With each driver, its own output slew: what the sinks see above it comes from the wires, which a larger
+# driver does not shorten
 set handle [open $::env(OUT) w]
 foreach driver [lsort [array names worst]] {
-  puts $handle [format "%s %.1f" $driver $worst($driver)]
+  puts $handle [format "%s %.1f %.1f" $driver $worst($driver) [get_property $driver_pin($driver) slew_max]]
 }
 close $handle
 puts [format "clock slew: %d of %d clock pins over %.0f ps at TT, below %d drivers" $over [llength $sinks] $limit [array size worst]]

@@ -7,7 +7,8 @@
 # 1. Static control nets: test_mode and scan_en are constants under every mode's case analysis, so their
 #    case analysis is lifted for one repair_design on the extracted wires.
 # 2. Clock slew: each clock leaf driver whose sinks see over 55 ps at TT (sign-off's limit is 60 ps) moves
-#    to the next larger SLVT clock buffer.
+#    to the next larger SLVT clock buffer, and a leaf whose sinks reach 60 ps is also split in two
+#    (flow/eco_drv.tcl).
 # 3. Hold: each mode in turn, on the extracted wires and at the fast corner alone (flow/eco_hold.tcl),
 #    repairs hold where routing left it under 10 ps, with plain buffers. This extraction can read hold
 #    better than sign-off's: with a 5 ps margin, sign-off's worst hold at FF was +6.4 ps on rebuild_9,

@@ -24,14 +24,86 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc_strict $mode_sdc(func)
 
-# Move each listed clock leaf driver to a larger SLVT clock buffer
+# Split a clock leaf: a second driver of the same master, on the same input net, takes the half of the
+# sinks farther from the driver along the leaf's longer side, and starts at their centre (the ECO's
+# legalization places it). Its output net is a new clock net.
+proc split_leaf {block inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      set input $iterm
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "eco: clock driver [$inst getName] has no connected input or output"
+  }
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    error "eco: clock driver [$inst getName] has [llength $sinks] sinks, too few to split"
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $along $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set box [$inst getBBox]
+  set here [expr {$along == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+  set mean_low [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $along}]] / double([llength $low])}]
+  set mean_high [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $along}]] / double([llength $high])}]
+  set moved [expr {abs($mean_low - $here) > abs($mean_high - $here) ? $low : $high}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / double([llength $moved]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / double([llength $moved]))}]
+
+  set name [$inst getName]_split
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  $twin setOrient [$inst getOrient]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  $twin setSourceType TIMING
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  set twin_net [odb::dbNet_create $block [$net getName]_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  puts "eco: [$inst getName] split, $name takes [llength $moved] of [llength $sinks] sinks on [$twin_net getName]"
+}
+
+# Move each listed clock leaf driver to a larger SLVT clock buffer. A larger driver lowers only its own
+# part of the sinks' slew, and little where the leaf's wire is resistive: on rebuild_13,
+# clkbuf_leaf_27_dsp_domain_clk_regs went from BUFx16f to BUFx24 for 65.0 ps at TT on 32 sinks, whose
+# net runs 43 um on M3 with 538 ohm in one segment, and sign-off still read 65.7 ps there (limit 60 ps),
+# while the two leaves sized for 60.4 and 60.7 ps passed. A leaf whose sinks reach sign-off's limit
+# itself is therefore split in two as well (split_leaf), which halves both its load and its wire.
+set signoff_clock_slew_ps 60
 set larger {BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set handle [open $::env(SLEW_LIST)]
 foreach line [split [string trim [read $handle]] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name slew
+  if {[llength $line] != 3} {
+    error "eco: slew list line '$line' is not a driver, its sinks' slew and its own slew"
+  }
+  lassign $line name slew own
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco: clock driver $name not found"
@@ -41,7 +113,11 @@ foreach line [split [string trim [read $handle]] \n] {
     error "eco: clock driver $name ($master, $slew ps at TT) has no larger buffer listed"
   }
   $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-  puts "eco: $name from $master to [dict get $larger $master] ($slew ps at TT)"
+  puts [format "eco: %s from %s to %s (%.1f ps at TT on its sinks, %.1f ps at its output)" \
+    $name $master [dict get $larger $master] $slew $own]
+  if {$slew >= $signoff_clock_slew_ps} {
+    split_leaf $block $inst
+  }
 }
 close $handle
 write_db $::env(OUT)
