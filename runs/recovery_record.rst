@@ -560,3 +560,128 @@ The same sign-off run also read shift hold at FF of -0.03 ps on ``scan_en`` to
 ``u_packetizer.u_pool.queue_entry[31][4]/SE``, on the net of a slew buffer
 (``load_slew13263``, 20 ``SE`` pins) that the routed slew repair had added
 ahead of the hold sessions.
+
+The routed ECO in two rounds, tried on rebuild_12's database
+------------------------------------------------------------
+
+With both fixes above and its second round (commit f44439a), the ECO stage ran
+again on rebuild_12's routed database. Round 1 added 61 cells (46 hold buffers
+from the three fast-corner hold sessions and 15 slew buffers) and routed them
+with 0 violations in 1,094 s; round 2, on round 1's own extraction, added 3
+hold buffers and routed them with 0 violations. On the flow's extraction func
+setup at SS read +8.4 ps (dsp) and +5.3 ps (pkt), and shift hold at FF on
+``scan_en`` to ``u_packetizer.u_pool.queue_entry[31][4]/SE`` +9.46 ps. A
+sign-off run of that database (not recorded with ``--record``) failed
+``slack`` on one endpoint, setup in capture at SS, -9.7 ps from ``pps`` to
+``u_timebase.u_pps_sync.stage[0][0]/D``, and did not end its other groups,
+since the machine it ran on was replaced. The next full run takes the flow of
+f44439a unchanged, to see every group.
+
+The third recovery run: rebuild_13
+----------------------------------
+
+``make signoff`` from a clean clone of commit f44439a with an empty build
+folder and only ``PATH`` and an empty ``HOME`` set. Stage times: synthesis
+about 1 min, floorplan 62 s, placement 469 s, scan 11 s, clock trees 335 s,
+the four repairs 175, 140, 128 and 300 s, global route and repair 275 s,
+detailed route 5,936 s (beside analysis sessions of up to three threads on
+the same machine), the ECO's rounds 1,601 and 887 s, final 48 s.
+
+Hold buffers by class (scan / SRAM / crossing / port / functional):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - scan
+     - SRAM
+     - crossing
+     - port
+     - functional
+     - total
+   * - 4_2_func
+     - 512
+     - 169
+     - 0
+     - 334
+     - 598
+     - 1,613
+   * - 4_3_shift, 4_4_capture and 4_cts
+     - 521
+     - 169
+     - 2
+     - 352
+     - 829
+     - 1,873
+   * - 5_1_grt and 5_route
+     - 528
+     - 169
+     - 2
+     - 352
+     - 834
+     - 1,885
+   * - 5_3_eco_1
+     - 553
+     - 169
+     - 2
+     - 355
+     - 852
+     - 1,931
+   * - 5_3_eco and 6_final
+     - 553
+     - 169
+     - 2
+     - 356
+     - 854
+     - 1,934
+
+The ECO's round 1 sized three clock leaf drivers up (65.0, 60.7 and 60.4 ps
+at TT on their sinks), added 61 cells and routed 124 nets with 0 violations
+after nine steps; round 2 added 3 hold buffers.
+
+``signoff run`` ended ``SIGNOFF FAIL whittling_chn (not signed off): 25
+passed; failed: slack, clocks, goals; not applicable: lock, frozen, antenna,
+rebuilt, levels, record``. Its figures: cell area 9,805.1 um2, power 91.00 mW
+(clock 5.66, sequential 11.99, combinational 5.30, macro 68.06, leakage
+1.41), hold at FF +10.0 ps in every mode, setup at SS +5.3 ps in func,
++282.1 ps in shift and -9.7 ps in capture, 62,334 placed cells, SLVT 5.1%.
+What failed, and its cause:
+
+- ``slack`` and ``goals``, setup in capture at SS: -9.7 ps, ``pps`` to
+  ``u_timebase.u_pps_sync.stage[0][0]/D``, as on the trial above. The port's
+  bound is ``set_max_delay -ignore_clock_latency 889`` from an input delay
+  with a reference register, whose clock arrival counts into the data's
+  arrival while the bound drops the capture clock's. In capture the dsp
+  clock passes the controller's test select, so that arrival is 317.4 ps at
+  SS against 273.7 ps in func (``4_4_capture``, placement estimates), and the
+  capture repair saw the path at +3.0 ps. On the path stood ``hold13018``, an
+  ``HB4xp67`` (106 ps at SS) that the shift repair had added for the scan
+  flop's D hold check against ``scan_clk``. Routing's growth of the tree
+  took the rest. The func and capture repairs now bound ``pps`` 40 ps
+  tighter in the flow's own check (``flow/repair.tcl``), and the func power
+  recovery leaves the cells from ``pps`` to the synchronizer as the capture
+  repair sized them. On rebuild_13's ``4_3_shift`` that repair sized
+  ``hold13018`` to ``BUFx4_ASAP7_75t_SL`` and the path read +105.5 ps in
+  capture at SS, +104.3 ps after the power recovery.
+- ``goals``, setup in func at SS: +5.3 ps against the goal of +7.4 ps, on
+  ``u_packetizer.u_writer.entry_count[1]`` to ``lane_select[8]``, a path
+  behind two ``BUFx2`` with 120 to 148 ps of slew. The global-route repair
+  left pkt_clk at 0.0 ps on the global routes' estimate, and routing gained
+  back only 5 ps there (dsp: -1.4 to +14.9 ps). The global-route setup repair
+  now keeps 10 ps (``flow/global_route.tcl``); on rebuild_13's ``4_cts`` it
+  ended at +5.8 ps (dsp) and +12.6 ps (pkt), resizing 972 cells against 669.
+- ``clocks``, clock slew at TT: 65.7 ps on 17 sinks of
+  ``clkbuf_leaf_27_dsp_domain_clk_regs`` (limit 60 ps). The ECO had sized
+  that driver from ``BUFx16f`` to ``BUFx24`` for 65.0 ps; its leaf runs 43 um
+  on M3 with 538 ohm in one segment, and the driver's output still read
+  40.2 ps. The other two sized leaves passed. A leaf whose sinks reach 60 ps
+  is now also split in two (``flow/eco_drv.tcl``): a second driver of the same
+  master takes the half of the sinks farther along the leaf's longer side.
+  On rebuild_13's routed database the session split all three listed leaves
+  (16 of 32, 13 of 26 and 16 of 32 sinks); routing and timing of the split
+  were first run in rebuild_14.
+
+Every other group passed, among them ``drc``, ``lvs``, ``equiv``, ``bench``
+(18 of 18), ``mutants`` (96.7%, one survivor: ``rtl/chn_pfb.sv`` line 337,
+``!restart`` stuck at 1) and ``power``, and the goals on area, power, shift
+setup and hold.
