@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, stopped in the routed ECO) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, stopped in the routed ECO), rebuild_13 (f44439a, sign-off failed) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -174,20 +174,17 @@ Open:
   baseline, `make signoff` of a clean clone of e1e6b74 with 1.1's flow
   (`rebuild_10`), ended `SIGNOFF PASS whittling_chn: 29 passed` with 4,820
   hold buffers, 98.31 mW and 10,211.8 um2, and failed one own check, the
-  views' read-back of `scan_en` in shift (the clock controllers' shift latch
-  borrows 52 ps, which the timing model can't show). The first recovery run
-  (`rebuild_11`, commit 3ac4a7a) reached 1,613 hold buffers, 90.50 mW and
-  9,725.4 um2, all within the 1.2 goals, but sign-off failed on one open net
-  left by the routed ECO, shift hold on `scan_en` (-26.7 ps at FF), hold at FF
-  under 1.1's +6.4 ps, clock slew at TT (88.9 ps) and skew (dsp 88.8 ps). The
-  second run (`rebuild_12`, commit edee710, from the tree stage on
-  `rebuild_11`'s placement) takes a fix for each cause
-  (`runs/recovery_record.rst`): its trees came out with 53.5 and 57.7 ps of
-  skew and 1,885 hold buffers at routing, but the routed ECO's new check
-  stopped it, because 52 nets of the hold buffers that its shift session added
-  came out of the ECO's routing without wires (cause not traced). Release 1.2
-  is not made: the ECO's routing of new nets, a full run to sign-off, `make
-  signoff` from a clean checkout and the `--release` run are open.
+  views' read-back of `scan_en` in shift. The recovery runs
+  (`runs/recovery_record.rst`): `rebuild_11` (3ac4a7a) reached 1,613 hold
+  buffers, 90.50 mW and 9,725.4 um2 but failed sign-off on an open net, shift
+  hold, clock slew and skew; `rebuild_12` (edee710) stopped in the routed
+  ECO on new nets without wires; `rebuild_13` (f44439a, a clean clone) ended
+  `SIGNOFF FAIL: 25 passed; failed: slack, clocks, goals` with 1,934 hold
+  buffers, 91.00 mW and 9,805.1 um2: setup in capture at SS -9.7 ps on
+  `pps`, func setup at SS +5.3 ps against the goal of +7.4 ps, and 65.7 ps
+  of clock slew at TT on one leaf (limit 60 ps). Each has a fix in its stage
+  (commits e965b48 and 626ad81), which `rebuild_14` takes. Release 1.2 is not
+  made until a clean-checkout `make signoff` and the `--release` run pass.
 - `tb/pending` (the open-items list, which moved from `signoff/pending`)
   holds only the locked row `*`; no locked limit was found to misstate the
   requirements. The weaknesses below stand.
@@ -200,10 +197,16 @@ Known weaknesses:
 - The flow's own extraction read hold at FF up to 4 ps better than sign-off
   after the routed ECO (+5 ps there, +1.0 ps in sign-off on `rebuild_11`); the
   ECO's margin is now 10 ps.
-- The routed ECO's detailed routing leaves some nets of the hold buffers that
-  its separate hold sessions add without wires (one in `rebuild_11`, which
-  only sign-off's open check saw, and 52 in `rebuild_12`); the stage now
-  stops on them, and their cause is open.
+- The global router's incremental mode gave no guides to some nets that the
+  routed ECO's earlier sessions had created (one in `rebuild_11`, 52 in
+  `rebuild_12`); the ECO now creates each such net anew inside the
+  incremental window and stops if a changed net still has none. Why the
+  router leaves them out was not traced.
+- The tree-stage repairs (`flow/repair.tcl`) still load the slow and fast
+  corners together, so in shift the generated clocks' latency mixes the two
+  (the trap that the ECO's hold sessions now avoid by loading the fast
+  corner alone), and shift hold repair there may add more buffers than a
+  fast-only view needs; on `rebuild_13` the shift repair added 260.
 - `rebuild_12` reuses `rebuild_11`'s synthesis, placement and chains, so it is
   not a run from a clean checkout.
 - The ECO's routing uses the router's step mode (`-single_step_dr` and
