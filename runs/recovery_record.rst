@@ -685,3 +685,56 @@ Every other group passed, among them ``drc``, ``lvs``, ``equiv``, ``bench``
 (18 of 18), ``mutants`` (96.7%, one survivor: ``rtl/chn_pfb.sv`` line 337,
 ``!restart`` stuck at 1) and ``power``, and the goals on area, power, shift
 setup and hold.
+
+The fourth recovery run: rebuild_14
+-----------------------------------
+
+``make signoff`` from a clean clone of commit e965b48 (the ``pps`` bound, its
+cells kept out of power recovery, and 10 ps in the global-route setup
+repair) with an empty build folder and only ``PATH`` and an empty ``HOME``
+set. While detailed routing ran, the clone was fast-forwarded to commit
+626ad81, which changes only the routed ECO's files (``flow/eco.tcl``,
+``flow/eco_drv.tcl``, ``flow/clock_slew.tcl``); the Makefile records each
+stage's inputs by content when it reaches the stage, so every stage ran from
+the files of 626ad81, and the stages before the ECO had the same inputs as in
+e965b48. It is therefore not one uninterrupted run of a single checkout.
+Stage times: floorplan 76 s, placement 580 s, scan 12 s, clock trees 405 s,
+the four repairs 244, 183, 180 and 470 s, global route and repair 396 s,
+detailed route 6,694 s (beside rebuild_13's sign-off, a CI run and analysis
+sessions on the same machine), the ECO's rounds 1,460 and 1,141 s, final
+46 s.
+
+The two fixes ahead of routing worked: the routed database read func setup at
+SS of +15.3 ps (dsp) and +20.8 ps (pkt) on the flow's extraction (rebuild_13:
++14.9 and +5.3 ps).
+
+Hold buffers by class (scan / SRAM / crossing / port / functional): 1,613
+after the func repair (512 / 169 / 0 / 334 / 598), 1,873 after the shift
+repair and up to ``4_cts``, 1,885 at ``5_1_grt`` and ``5_route`` (528 / 169
+/ 2 / 352 / 834), 1,950 after the ECO's round 1 (559 / 171 / 2 / 355 / 863)
+and 1,996 after round 2 and in ``6_final`` (564 / 173 / 2 / 356 / 901). Of
+the final 1,996, 1,883 are ``HB4xp67_ASAP7_75t_R``, 111 ``BUFx2_ASAP7_75t_R``
+(the ECO's plain buffers) and one each ``BUFx3_ASAP7_75t_R`` and
+``BUFx4_ASAP7_75t_SL`` (the ``pps`` path's, sized up by the capture repair).
+
+The ECO's round 1 sized up three clock leaf drivers (65.0, 66.7 and 59.8 ps
+at TT on their sinks) and split the two over 60 ps, added 80 cells and routed
+157 nets with 0 violations; its own extraction read func setup at SS
+unchanged (+15.3 / +20.8 ps). Round 2, on that extraction, found shift hold
+at FF of -12.7 ps on 35 endpoints, the chain links around the split leaves,
+and added 46 ``BUFx2``. The shift session sees no func timing, and it put two
+of them (``hold13380``, ``hold13381``) on the net of
+``u_pfb.sample_q_c[10]``'s QN ahead of the fan-out to its functional logic:
+func setup at SS fell to -33.3 ps on the ECO's own extraction, and sign-off
+read the same.
+
+``signoff run`` failed ``slack``: setup in func and capture at SS, -33.3 ps,
+``u_pfb.sample_q_c[10]`` to ``u_pfb.partial_q_d[81]``, 17 endpoints, 330 ps
+in all. The cause is the ECO's hold sessions, which repair one mode's hold
+without seeing func setup; round 1 had left none of this (its hold buffers
+sat on paths with at least 206 ps of func setup slack on the earlier trial),
+while round 2's came after the leaf split moved chain clocks. Not yet done:
+keeping the hold sessions off nets whose func setup slack is small (each
+session could take the func slack of every net from a func session at SS and
+hold those nets out of buffering, or buffer at the failing scan-input pin
+alone), and a run that shows it.

@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, stopped in the routed ECO), rebuild_13 (f44439a, sign-off failed) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
+| 1.2 | not yet made | rebuild_11 (3ac4a7a, sign-off failed), rebuild_12 (edee710, stopped in the routed ECO), rebuild_13 (f44439a, sign-off failed), rebuild_14 (e965b48 to 626ad81, sign-off failed) | the 1.1 function re-implemented for fewer hold buffers, less area and less power, a drop-in for 1.1 | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -183,8 +183,16 @@ Open:
   buffers, 91.00 mW and 9,805.1 um2: setup in capture at SS -9.7 ps on
   `pps`, func setup at SS +5.3 ps against the goal of +7.4 ps, and 65.7 ps
   of clock slew at TT on one leaf (limit 60 ps). Each has a fix in its stage
-  (commits e965b48 and 626ad81), which `rebuild_14` takes. Release 1.2 is not
-  made until a clean-checkout `make signoff` and the `--release` run pass.
+  (commits e965b48 and 626ad81). `rebuild_14` (a clean clone of e965b48,
+  fast-forwarded to 626ad81 before its routed ECO) showed all three fixed:
+  routed func setup at SS +15.3 / +20.8 ps (dsp / pkt) on the flow's
+  extraction, `clocks` 27 of 27, 1,996 hold buffers. But its ECO's second
+  round put two shift-mode hold buffers ahead of a functional fan-out, and
+  sign-off failed `slack` and `goals` on setup at SS in func and capture,
+  -33.3 ps on `u_pfb.sample_q_c[10]` to `u_pfb.partial_q_d[81]`
+  (`runs/recovery_record.rst`). Release 1.2 is not made: the ECO's hold
+  sessions must stay off nets with little func setup slack, and then a
+  clean-checkout `make signoff` and the `--release` run must pass.
 - `tb/pending` (the open-items list, which moved from `signoff/pending`)
   holds only the locked row `*`; no locked limit was found to misstate the
   requirements. The weaknesses below stand.
@@ -202,6 +210,10 @@ Known weaknesses:
   `rebuild_12`); the ECO now creates each such net anew inside the
   incremental window and stops if a changed net still has none. Why the
   router leaves them out was not traced.
+- The routed ECO's hold sessions repair one mode's hold at the fast corner
+  and see no func setup, so a hold buffer can land on a net that also carries
+  a critical functional path (`rebuild_14`: -33.3 ps of func setup at SS from
+  two `BUFx2` of the shift session).
 - The tree-stage repairs (`flow/repair.tcl`) still load the slow and fast
   corners together, so in shift the generated clocks' latency mixes the two
   (the trap that the ECO's hold sessions now avoid by loading the fast
