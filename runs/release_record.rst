@@ -11,31 +11,40 @@ Both must pass, with every own check that ``make signoff`` runs after the
 sign-off command. Figures rest on the typical-only SRAM views, so the timing
 and IR drop figures are estimates.
 
-=========  =========  ======================================================
-run        commit     outcome
-=========  =========  ======================================================
-rebuild_2  a64b1bb    ``slack`` failed in both runs on hold in shift, -46.2
-                      ps at FF at ``scan_in[14]``'s first flop; every other
-                      group that reported passed; the verdict lines were lost
-                      with the machine (``closure_record.rst``)
-rebuild_4  3ca427b,   the ECO's routing met DRT-1231 on the same pin in both
-           9265895    ECO runs: the first retry misread the pin name, the
-                      second started the routing over, which could not end
-                      in the session, so the release run did not start
-                      (below)
-rebuild_5  e2c2624    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
-                      29 passed`` with all 8 own checks (rc 0); ``signoff
-                      run --release`` on the same build ended ``SIGNOFF
-                      PASS whittling_chn: 30 passed`` (rc 0): release 1.0
-                      (below)
-rebuild_9  8ee45ac    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
-                      29 passed`` and ``SIGNOFF PASS whittling_chn_eco1: 30
-                      passed`` with every own check of both parts (rc 0);
-                      ``signoff run --release`` on the same build ended
-                      ``SIGNOFF PASS whittling_chn_eco1: 31 passed`` and
-                      ``SIGNOFF PASS whittling_chn: 30 passed`` (rc 0):
-                      release 1.1 (below)
-=========  =========  ======================================================
+==========  =========  ======================================================
+run         commit     outcome
+==========  =========  ======================================================
+rebuild_2   a64b1bb    ``slack`` failed in both runs on hold in shift, -46.2
+                       ps at FF at ``scan_in[14]``'s first flop; every other
+                       group that reported passed; the verdict lines were lost
+                       with the machine (``closure_record.rst``)
+rebuild_4   3ca427b,   the ECO's routing met DRT-1231 on the same pin in both
+            9265895    ECO runs: the first retry misread the pin name, the
+                       second started the routing over, which could not end
+                       in the session, so the release run did not start
+                       (below)
+rebuild_5   e2c2624    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
+                       29 passed`` with all 8 own checks (rc 0); ``signoff
+                       run --release`` on the same build ended ``SIGNOFF
+                       PASS whittling_chn: 30 passed`` (rc 0): release 1.0
+                       (below)
+rebuild_9   8ee45ac    ``make signoff`` ended ``SIGNOFF PASS whittling_chn:
+                       29 passed`` and ``SIGNOFF PASS whittling_chn_eco1: 30
+                       passed`` with every own check of both parts (rc 0);
+                       ``signoff run --release`` on the same build ended
+                       ``SIGNOFF PASS whittling_chn_eco1: 31 passed`` and
+                       ``SIGNOFF PASS whittling_chn: 30 passed`` (rc 0):
+                       release 1.1 (below)
+rebuild_13  f44439a    release 1.2 candidate: ``make signoff`` ended
+                       ``SIGNOFF FAIL whittling_chn: 25 passed; failed:
+                       slack, clocks, goals`` (rc 2), every own check
+                       passing; no ``--release`` run
+                       (``recovery_record.rst``)
+rebuild_14  e965b48,   release 1.2 candidate: ``signoff run`` failed
+            626ad81    ``slack`` and ``goals`` (setup at SS, -33.3 ps, in
+                       func and capture); no ``--release`` run
+                       (``recovery_record.rst``)
+==========  =========  ======================================================
 
 Release run on rebuild_4
 ------------------------
