@@ -332,6 +332,27 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0
      - the ECO left 52 of its hold buffers' nets without wires and stopped
      - 9,761 at ``4_cts`` (1,885 hold buffers routed)
+   * - rebuild_13
+     - f44439a
+     - ``make signoff`` from a clean clone: the third recovery run
+     - sign-off: +5.3 (func, SS; goal +7.4), -9.7 (capture, SS, ``pps``)
+     - 0 (func)
+     - met, worst +10.0 (FF)
+     - 0
+     - 0; ``SIGNOFF FAIL`` (slack, clocks: 65.7 ps of clock slew at TT,
+       goals); every own check passed
+     - 9,805 (62,334 placed cells, 1,934 hold buffers, 91.00 mW)
+   * - rebuild_14
+     - e965b48, then 626ad81 from the ECO on
+     - ``make signoff`` from a clean clone: the fourth recovery run
+     - routed, flow's extraction: +15.3 (dsp), +20.8 (pkt) at SS; sign-off
+       after the ECO: -33.3 (func and capture, SS)
+     - -330 (func, sign-off)
+     - met, worst +9.9 (FF)
+     - 0
+     - 0; ``SIGNOFF FAIL`` (slack, goals): two hold buffers of the ECO's
+       second shift session on a functional path
+     - 9,814 (62,437 placed cells, 1,996 hold buffers, 91.04 mW)
 
 Records
 -------

@@ -728,7 +728,18 @@ of them (``hold13380``, ``hold13381``) on the net of
 func setup at SS fell to -33.3 ps on the ECO's own extraction, and sign-off
 read the same.
 
-``signoff run`` failed ``slack``: setup in func and capture at SS, -33.3 ps,
+``signoff run`` ended ``SIGNOFF FAIL whittling_chn (not signed off): 26
+passed; failed: slack, goals; not applicable: lock, frozen, antenna, rebuilt,
+levels, record``. Its figures: cell area 9,814.1 um2, 62,437 placed cells,
+power 91.04 mW (clock 5.69, sequential 11.98, combinational 5.32, macro
+68.06, leakage 1.41), clock slew 59.1 ps (``clocks`` 27 of 27), IR drop
+2.81%, hold +25.2 / +15.9 / +9.9 ps at SS / TT / FF in every mode, setup
++280.9 ps in shift at SS, and in func and capture +159.6 / +155.8 ps at TT
+and +212.9 / +210.1 ps at FF. The goals on area (at most 9,900), power (at
+most 93.5), shift setup and hold in every mode passed, and so did
+``faults`` (9 of 9), ``drc``, ``lvs``, ``equiv``, ``bench`` and ``mutants``.
+
+``slack`` failed on setup in func and capture at SS, -33.3 ps,
 ``u_pfb.sample_q_c[10]`` to ``u_pfb.partial_q_d[81]``, 17 endpoints, 330 ps
 in all. The cause is the ECO's hold sessions, which repair one mode's hold
 without seeing func setup; round 1 had left none of this (its hold buffers
