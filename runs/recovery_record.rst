@@ -739,6 +739,13 @@ and +212.9 / +210.1 ps at FF. The goals on area (at most 9,900), power (at
 most 93.5), shift setup and hold in every mode passed, and so did
 ``faults`` (9 of 9), ``drc``, ``lvs``, ``equiv``, ``bench`` and ``mutants``.
 
+Every own check after it passed (``make check-clocks``: skew at SS dsp 49.6,
+pkt 47.4 ps in func and 49.6, 48.6 ps in capture, scan_clk 79.6 ps in shift
+against 80 ps; insertion at SS dsp 253.1 and pkt 281.7 ps in func, 294.0 and
+321.1 ps in capture; 1,996 hold buffers within 2,400; the views' read-back;
+the abstract's 737 pins and pin order equal release 1.1's), and make ended
+with rc 2 after 14,828 s, on the sign-off run alone.
+
 ``slack`` failed on setup in func and capture at SS, -33.3 ps,
 ``u_pfb.sample_q_c[10]`` to ``u_pfb.partial_q_d[81]``, 17 endpoints, 330 ps
 in all. The cause is the ECO's hold sessions, which repair one mode's hold

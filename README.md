@@ -210,6 +210,8 @@ Known weaknesses:
   `rebuild_12`); the ECO now creates each such net anew inside the
   incremental window and stops if a changed net still has none. Why the
   router leaves them out was not traced.
+- scan_clk's skew in shift at SS was 79.6 ps on `rebuild_14` against the
+  80 ps target (`make check-clocks`), a margin of 0.4 ps.
 - The routed ECO's hold sessions repair one mode's hold at the fast corner
   and see no func setup, so a hold buffer can land on a net that also carries
   a critical functional path (`rebuild_14`: -33.3 ps of func setup at SS from
