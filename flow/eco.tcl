@@ -139,6 +139,16 @@ write_timing_summary $report_dir/${tag}_before_summary.txt "mode func, after the
 # routing runs again, at most three more times. Any other error, or a DRT-1231 whose pin can't be read
 # from the log, stops the stage.
 #
+# Markers can also outlive every step. On rebuild_16's database 14 stayed from the third step to the last:
+# shorts between slew-repair buffers' new nets (up to 21 pins, scan_en among them) and routed nets that
+# the incremental steps may not move, and which the two rip-up steps did not clear either. Rerouting only
+# the nets named at the markers from their guides gave the same 18 markers again in a trial, since their
+# routed neighbours still closed the way. So, with violations left after the last step, every signal net
+# named at a marker loses its wires, and so does every other signal net whose guides reach within
+# ECO_ROUTE_RIP_UM of a marker (0.6 um, about one global-routing cell; twice that in the second round),
+# clock nets apart; then routing runs again, at most twice (ECO_ROUTE_RIP_ROUNDS). Violations left then,
+# or a marker that names no signal net, stop the stage.
+#
 # Steps: worker size in global cells, offset, maze iterations, DRC cost, marker cost, fixed shape cost,
 # marker decay, rip-up mode (3: incremental; 0: the nets at markers) and whether to follow the guides.
 set eco_route_steps {
@@ -152,7 +162,8 @@ set eco_route_steps {
   {7 0 8 8 32 16 0.95 0 0}
   {7 -3 8 8 32 16 0.95 0 0}
 }
-# A fault trial may keep only the first steps (ECO_ROUTE_STEP_COUNT), to see the stage stop on violations
+# A fault trial may keep only the first steps (ECO_ROUTE_STEP_COUNT) and no rip-up round
+# (ECO_ROUTE_RIP_ROUNDS=0), to see the stage stop on violations
 if {[info exists ::env(ECO_ROUTE_STEP_COUNT)]} {
   set eco_route_steps [lrange $eco_route_steps 0 [expr {$::env(ECO_ROUTE_STEP_COUNT) - 1}]]
 }
@@ -179,7 +190,103 @@ proc restore_net_rules {held} {
   }
 }
 
+proc read_file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# The signal nets with wires whose guides reach within margin (database units) of one of the boxes,
+# clock nets apart
+proc nets_near_boxes {block boxes margin} {
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
+        || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      set near 0
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$rect xMax] >= $x0 && [$rect xMin] <= $x1 && [$rect yMax] >= $y0 && [$rect yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# The signal nets named at the markers of the router's report, or an error for a marker with none; the
+# markers' boxes (database units) go to the variable that boxes_var names
+proc marker_nets {block report boxes_var} {
+  upvar $boxes_var boxes
+  set boxes {}
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set markers 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    incr markers
+    set found 0
+    # Split on blanks, not as a Tcl list, which would drop the report's backslashes
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      # The report escapes brackets with a backslash, as the database may keep them
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the routing report names net $name, which is not in the block"
+      }
+      if {![$net isSpecial]} {
+        lappend nets $net
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "eco: a routing marker names no signal net to route again: $line"
+    }
+  }
+  # Each marker's box follows its sources: "bbox = (x0, y0) - (x1, y1) on Layer L"
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read_file_text $report]] {
+    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+  }
+  if {[llength $boxes] != $markers} {
+    error "eco: $report lists $markers markers but [llength $boxes] boxes"
+  }
+  close $channel
+  if {$markers == 0} {
+    error "eco: the router counted violations, but $report lists no marker"
+  }
+  return [lsort -unique $nets]
+}
+
 proc route_eco_nets {block steps} {
+  set rip_rounds [expr {[info exists ::env(ECO_ROUTE_RIP_ROUNDS)] ? $::env(ECO_ROUTE_RIP_ROUNDS) : 2}]
+  set rip_um [expr {[info exists ::env(ECO_ROUTE_RIP_UM)] ? $::env(ECO_ROUTE_RIP_UM) : 0.6}]
+  set ripped 0
+  set access_retries 0
+  set ripped_nets {}
   for {set attempt 1} {1} {incr attempt} {
     set held [hold_routed_net_rules $block]
     puts "eco: routing attempt $attempt, non-default rule held off [expr {[llength $held] / 2}] routed nets"
@@ -200,14 +307,39 @@ proc route_eco_nets {block steps} {
     set log [utl::teeStringEnd]
     if {!$failed} {
       restore_net_rules $held
-      if {$violations != 0} {
-        error "eco: detailed routing left $violations violations after [llength $steps] incremental steps"
+      if {$violations == 0} {
+        # A net that lost its wires at a marker must have them again
+        set bare [lmap net $ripped_nets { expr {[$net getWire] eq "NULL" && [net_needs_wires $net] ? [$net getName] : [continue]} }]
+        if {[llength $bare]} {
+          error "eco: [llength $bare] nets rerouted at markers have no wires: [join $bare { }]"
+        }
+        return
       }
-      return
+      if {$ripped >= $rip_rounds} {
+        # Keep the routed database with its markers for a look at them
+        write_db ${::eco_to}_route_failed.odb
+        error "eco: detailed routing left $violations violations after [llength $steps] incremental steps and $ripped rounds of rerouting the nets at the markers"
+      }
+      incr ripped
+      set named [marker_nets $block $::report_dir/${::tag}_route_drc.rpt boxes]
+      set margin [expr {round($rip_um * $ripped * [$block getDbUnitsPerMicron])}]
+      set nets [lsort -unique [concat $named [nets_near_boxes $block $boxes $margin]]]
+      lappend ripped_nets {*}$nets
+      foreach net $nets {
+        if {![llength [$net getGuides]]} {
+          error "eco: net [$net getName] at a routing marker has no guides to be routed again from"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco: $violations violations left, round $ripped: [llength $named] nets at the markers and [expr {[llength $nets] - [llength $named]}] more within [expr {$rip_um * $ripped}] um lose their wires, routing again: [join [lmap net $named { $net getName }] { }]"
+      continue
     }
     restore_net_rules $held
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
+    if {[incr access_retries] > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
       error "eco: detailed routing failed on attempt $attempt: $message"
     }
     foreach {match pin} $pins {
