@@ -124,7 +124,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/eco.inputs: FORCE $(BUILD)/5_route.odb
-	$(call record,$(BUILD)/route.inputs flow/eco.tcl flow/eco_drv.tcl flow/eco_setup.tcl flow/eco_guard.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
+	$(call record,$(BUILD)/route.inputs flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_drv.tcl flow/eco_setup.tcl flow/eco_guard.tcl flow/eco_hold.tcl flow/clock_slew.tcl flow/clock_report.tcl $(FLOW_LIB) $(SETUP) $(SDC))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
 	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_1.log

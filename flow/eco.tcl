@@ -50,6 +50,7 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/clock_report.tcl
 source flow/lib/padding.tcl
+source flow/eco_nets.tcl
 
 set eco_input $eco_from.odb
 if {$eco_round == 1} {
@@ -116,253 +117,6 @@ read_spef $eco_from.spef
 write_timing_summary $report_dir/${tag}_before_summary.txt "mode func, after the ECO's repairs, before legalization and routing, routed stage's wires" \
   {max slow setup min slow hold min fast hold}
 
-# Detailed routing of the changed nets only.
-#
-# The router reads a routed net back without the taper that it gave a net with a non-default rule inside
-# each pin's taper box (the clock nets' rule: double spacing, the layers' own widths), and then checks
-# every shape of the net at the doubled spacing. Read back so, rebuild_5's routed database showed some
-# 3,600 M1 and M2 spacing markers at the clock balance buffers, which no router iteration could clear
-# (runs/closure_record.rst). The rule is taken off each net that keeps its wires for the routing pass
-# and put back afterwards. Its widths are the layers' own, so no shape changes.
-#
-# The router then runs step by step (-single_step_dr, which the router's Tcl marks as meant for algorithm
-# development, and drt::step_dr) in its incremental mode first, which routes the nets without wires (the
-# new and changed ones) and never rips up a routed net. Its first two steps pass over the die to route
-# and check; each later step works only where markers are left. On rebuild_12's database one M2 short
-# outlived all seven incremental steps, since they may not move the routed net in it; two last steps
-# (rip-up mode 0) may rip up and reroute the nets at the markers that are left, and only those. A net
-# rerouted there is routed without its non-default rule, which is held off (below). Violations left
-# after the last step stop the stage.
-#
-# The router can stop with DRT-1231 (a pin without an access point) on a net next to a new cell that the
-# ECO did not touch: that net's wires are destroyed, so that the router takes it from its guides, and
-# routing runs again, at most three more times. Any other error, or a DRT-1231 whose pin can't be read
-# from the log, stops the stage.
-#
-# Markers can also outlive every step. On rebuild_16's database 14 stayed from the third step to the last:
-# shorts between slew-repair buffers' new nets (up to 21 pins, scan_en among them) and routed nets that
-# the incremental steps may not move, and which the two rip-up steps did not clear either. Rerouting only
-# the nets named at the markers from their guides gave the same 18 markers again in a trial, since their
-# routed neighbours still closed the way. So, with violations left after the last step, every signal net
-# named at a marker loses its wires, and so does every other signal net whose guides reach within
-# ECO_ROUTE_RIP_UM of a marker (0.6 um, about one global-routing cell; twice that in the second round),
-# clock nets apart; then routing runs again, at most twice (ECO_ROUTE_RIP_ROUNDS). Violations left then,
-# or a marker that names no signal net, stop the stage.
-#
-# Steps: worker size in global cells, offset, maze iterations, DRC cost, marker cost, fixed shape cost,
-# marker decay, rip-up mode (3: incremental; 0: the nets at markers) and whether to follow the guides.
-set eco_route_steps {
-  {7 0 3 8 0 8 0.95 3 1}
-  {7 -2 3 8 8 8 0.95 3 1}
-  {7 -5 3 8 8 8 0.95 3 1}
-  {7 0 8 8 32 16 0.95 3 0}
-  {7 -1 8 8 32 16 0.95 3 0}
-  {7 -3 8 8 32 16 0.95 3 0}
-  {7 -5 8 8 32 16 0.95 3 0}
-  {7 0 8 8 32 16 0.95 0 0}
-  {7 -3 8 8 32 16 0.95 0 0}
-}
-# A fault trial may keep only the first steps (ECO_ROUTE_STEP_COUNT) and no rip-up round
-# (ECO_ROUTE_RIP_ROUNDS=0), to see the stage stop on violations
-if {[info exists ::env(ECO_ROUTE_STEP_COUNT)]} {
-  set eco_route_steps [lrange $eco_route_steps 0 [expr {$::env(ECO_ROUTE_STEP_COUNT) - 1}]]
-}
-
-# Take the non-default rule off every routed net, and return the nets with their rules
-proc hold_routed_net_rules {block} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend held $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  return $held
-}
-
-proc restore_net_rules {held} {
-  foreach {net rule} $held {
-    $net setNonDefaultRule $rule
-  }
-}
-
-proc read_file_text {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-# The signal nets with wires whose guides reach within margin (database units) of one of the boxes,
-# clock nets apart
-proc nets_near_boxes {block boxes margin} {
-  set windows [lmap box $boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-  }]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"
-        || [$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      set near 0
-      foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if {[$rect xMax] >= $x0 && [$rect xMin] <= $x1 && [$rect yMax] >= $y0 && [$rect yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-# The signal nets named at the markers of the router's report, or an error for a marker with none; the
-# markers' boxes (database units) go to the variable that boxes_var names
-proc marker_nets {block report boxes_var} {
-  upvar $boxes_var boxes
-  set boxes {}
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
-  set markers 0
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    incr markers
-    set found 0
-    # Split on blanks, not as a Tcl list, which would drop the report's backslashes
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      # The report escapes brackets with a backslash, as the database may keep them
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: the routing report names net $name, which is not in the block"
-      }
-      if {![$net isSpecial]} {
-        lappend nets $net
-        set found 1
-      }
-    }
-    if {!$found} {
-      error "eco: a routing marker names no signal net to route again: $line"
-    }
-  }
-  # Each marker's box follows its sources: "bbox = (x0, y0) - (x1, y1) on Layer L"
-  set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read_file_text $report]] {
-    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
-  }
-  if {[llength $boxes] != $markers} {
-    error "eco: $report lists $markers markers but [llength $boxes] boxes"
-  }
-  close $channel
-  if {$markers == 0} {
-    error "eco: the router counted violations, but $report lists no marker"
-  }
-  return [lsort -unique $nets]
-}
-
-proc route_eco_nets {block steps} {
-  set rip_rounds [expr {[info exists ::env(ECO_ROUTE_RIP_ROUNDS)] ? $::env(ECO_ROUTE_RIP_ROUNDS) : 2}]
-  set rip_um [expr {[info exists ::env(ECO_ROUTE_RIP_UM)] ? $::env(ECO_ROUTE_RIP_UM) : 0.6}]
-  set ripped 0
-  set access_retries 0
-  set ripped_nets {}
-  for {set attempt 1} {1} {incr attempt} {
-    set held [hold_routed_net_rules $block]
-    puts "eco: routing attempt $attempt, non-default rule held off [expr {[llength $held] / 2}] routed nets"
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -verbose 1 -single_step_dr -output_drc $::report_dir/${::tag}_route_drc.rpt
-      set violations -1
-      foreach step $steps {
-        drt::step_dr {*}$step
-        set violations [drt::detailed_route_num_drvs]
-        puts "eco: routing step {$step}, $violations violations"
-        if {$violations == 0} {
-          break
-        }
-      }
-      drt::step_end
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      restore_net_rules $held
-      if {$violations == 0} {
-        # A net that lost its wires at a marker must have them again
-        set bare [lmap net $ripped_nets { expr {[$net getWire] eq "NULL" && [net_needs_wires $net] ? [$net getName] : [continue]} }]
-        if {[llength $bare]} {
-          error "eco: [llength $bare] nets rerouted at markers have no wires: [join $bare { }]"
-        }
-        return
-      }
-      if {$ripped >= $rip_rounds} {
-        # Keep the routed database with its markers for a look at them
-        write_db ${::eco_to}_route_failed.odb
-        error "eco: detailed routing left $violations violations after [llength $steps] incremental steps and $ripped rounds of rerouting the nets at the markers"
-      }
-      incr ripped
-      set named [marker_nets $block $::report_dir/${::tag}_route_drc.rpt boxes]
-      set margin [expr {round($rip_um * $ripped * [$block getDbUnitsPerMicron])}]
-      set nets [lsort -unique [concat $named [nets_near_boxes $block $boxes $margin]]]
-      lappend ripped_nets {*}$nets
-      foreach net $nets {
-        if {![llength [$net getGuides]]} {
-          error "eco: net [$net getName] at a routing marker has no guides to be routed again from"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-      puts "eco: $violations violations left, round $ripped: [llength $named] nets at the markers and [expr {[llength $nets] - [llength $named]}] more within [expr {$rip_um * $ripped}] um lose their wires, routing again: [join [lmap net $named { $net getName }] { }]"
-      continue
-    }
-    restore_net_rules $held
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {[incr access_retries] > 3 || ![string match *DRT-1231* $message] || $pins eq ""} {
-      error "eco: detailed routing failed on attempt $attempt: $message"
-    }
-    foreach {match pin} $pins {
-      # The log writes the instance's name as the database keeps it, brackets escaped with a backslash
-      set slash [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: DRT-1231 names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: DRT-1231 on $pin, net [$net getName] loses its wires, routing again"
-    }
-  }
-}
-
 # Remember each routed instance and its master, to find new and resized cells afterwards, and each
 # routed net's name, to find the nets that the sessions above created
 array set master_before {}
@@ -376,37 +130,6 @@ foreach net [[[$routed_db getChip] getBlock] getNets] {
   set routed_net([$net getName]) 1
 }
 odb::dbDatabase_destroy $routed_db
-
-# Create a net anew under its own name, with its pins, inside the global router's incremental window.
-#
-# The global router's incremental mode doesn't take every net that a session before it created: on
-# rebuild_12's database, with a pin of each changed net connected again inside the window, 52 of the
-# 424 changed nets (hold and slew buffers' nets from the sessions above) got no routing guides, so the
-# detailed router left them without wires, in each of two rounds; which nets it leaves out was not
-# traced. The same 52 nets, created anew inside a second window, all got guides. So every net that the
-# sessions above created is created anew inside the window, and a net that still has no guides after
-# the window stops the stage before detailed routing.
-proc recreate_net {block net} {
-  set name [$net getName]
-  $net rename ${name}_eco_old
-  set fresh [odb::dbNet_create $block $name]
-  $fresh setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  return $fresh
-}
-
-# A net with two or more pins, so one that needs wires
-proc net_needs_wires {net} {
-  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
-}
 
 # Free the sites, and route the changed nets incrementally
 remove_fillers
@@ -488,44 +211,72 @@ if {$added + $resized == 0} {
   exit
 }
 
-# Route the changed nets in detail, then fill, as the route stage does
-set_thread_count $eco_thread_count
-route_eco_nets $block $eco_route_steps
-
-# Every touched net must have wires. On rebuild_11 the router left a capture-mode hold buffer's output
-# net without any, and only sign-off's open check saw it. Such nets go back to global routing once.
-for {set round 1} {1} {incr round} {
-  set unrouted [lmap net $touched_nets { expr {[$net getWire] eq "NULL" && [net_needs_wires $net] ? $net : [continue]} }]
-  if {![llength $unrouted]} {
-    break
-  }
-  if {$round > 1} {
-    error "eco: [llength $unrouted] changed nets still have no wires: [join [lmap net $unrouted { $net getName }] { }]"
-  }
-  puts "eco: [llength $unrouted] changed nets have no wires, routing them again: [join [lmap net $unrouted { $net getName }] { }]"
-  global_route -start_incremental
-  set renewed [lmap net $unrouted { recreate_net $block $net }]
-  global_route -end_incremental
-  set touched_nets [concat [lmap net $touched_nets { expr {[lsearch -exact $unrouted $net] < 0 ? $net : [continue]} }] $renewed]
-  route_eco_nets $block $eco_route_steps
+# Route the changed nets in detail, fill, extract and report, in sessions of their own
+# (flow/eco_route.tcl, which says why), one a routing attempt, the last of which writes $eco_to.
+write_db ${eco_to}_placed.odb
+set touched_file ${eco_to}_touched.txt
+set handle [open $touched_file w]
+foreach net $touched_nets {
+  puts $handle [$net getName]
 }
-check_antennas -verbose
-set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Write the database before extraction, which drops the router's patches from the wires
-write_db $eco_to.odb
-
-# Time the patched design from extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_to.spef
-read_spef $eco_to.spef
-report_parasitic_annotation
-write_timing_summary $report_dir/${tag}_summary.txt "mode func, routed, after the ECO" \
-  {max slow setup min slow hold min fast hold}
-report_clock_trees $report_dir/${tag}_clocks.txt
-report_cell_summary $report_dir/${tag}_cells.txt
-save_layout_image $report_dir/$tag.png
+close $handle
+set access_pins ${eco_to}_access_pins.txt
+file delete $access_pins $eco_to.odb
+set rip_rounds [expr {[info exists ::env(ECO_ROUTE_RIP_ROUNDS)] ? $::env(ECO_ROUTE_RIP_ROUNDS) : 3}]
+set rip_um [expr {[info exists ::env(ECO_ROUTE_RIP_UM)] ? $::env(ECO_ROUTE_RIP_UM) : 0.6}]
+set ripped 0
+set access_retries 0
+set recreated_again 0
+set route_in ${eco_to}_placed.odb
+set options {}
+for {set attempt 1} {1} {incr attempt} {
+  set out ${eco_to}_route_$attempt.odb
+  set status_file ${eco_to}_route_status.txt
+  file delete $out $status_file
+  puts "eco: routing attempt $attempt from [file tail $route_in] [join $options { }]"
+  exec env IN=$route_in OUT=$out STATUS=$status_file TOUCHED=$touched_file TAG=$tag ECO_TO=$eco_to \
+    THREADS=$eco_thread_count RIP_PINS=$access_pins {*}$options \
+    openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+  if {![file exists $status_file]} {
+    error "eco: routing attempt $attempt wrote no outcome"
+  }
+  set status [string trim [read_file_text $status_file]]
+  set outcome [lindex [split $status] 0]
+  set rest [lrange [split $status] 1 end]
+  if {$outcome eq "done"} {
+    break
+  } elseif {$outcome eq "access"} {
+    # The same input again, with these pins' nets taken off too
+    if {[incr access_retries] > 3} {
+      error "eco: routing stopped on DRT-1231 four times, last on: [join $rest { }]"
+    }
+    set handle [open $access_pins a]
+    puts $handle [join $rest \n]
+    close $handle
+  } elseif {$outcome eq "violations"} {
+    if {$ripped >= $rip_rounds} {
+      error "eco: detailed routing left [lindex $rest 0] violations after its incremental steps and $ripped rounds of rerouting the nets at the markers ([file tail $out] keeps them)"
+    }
+    set report $report_dir/${tag}_route_drc_$attempt.rpt
+    file copy -force $report_dir/${tag}_route_drc.rpt $report
+    set options [list RIP_REPORT=$report RIP_UM=[expr {$rip_um * $ripped}]]
+    incr ripped
+    set route_in $out
+  } elseif {$outcome eq "unrouted"} {
+    if {[incr recreated_again] > 1} {
+      error "eco: [llength $rest] changed nets still have no wires: [join $rest { }]"
+    }
+    set recreate_file ${eco_to}_recreate.txt
+    set handle [open $recreate_file w]
+    puts $handle [join $rest \n]
+    close $handle
+    set options [list RECREATE=$recreate_file]
+    set route_in $out
+  } else {
+    error "eco: routing attempt $attempt ended with an unknown outcome: $status"
+  }
+}
+if {![file exists $eco_to.odb]} {
+  error "eco: the routing sessions wrote no $eco_to.odb"
+}
 report_stage_time "eco round $eco_round" $start
