@@ -24,9 +24,13 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc_strict $mode_sdc(func)
 
-# Split a clock leaf: a second driver of the same master, on the same input net, takes the half of the
-# sinks farther from the driver along the leaf's longer side, and starts at their centre (the ECO's
-# legalization places it). Its output net is a new clock net.
+# Split a clock leaf: a second driver of the same master, on the same input net, takes the sinks on the
+# far side of the widest gap between sinks along the leaf's longer side, each side keeping at least a
+# quarter of them, and starts at their centre (the ECO's legalization places it). Its output net is a
+# new clock net. Halves by count served a leaf of one cluster, but on rebuild_17 leaf 2 held 10 sinks
+# around y = 47 um (the coefficient register file and its flops), one at 71 um and 22 around 87 um, near
+# its driver; the lower half by count took the first 11 and 6 of the 22, the new driver stood between
+# the clusters with 55 um of wire, and sign-off read 93.3 ps of clock slew at TT there (limit 60 ps).
 proc split_leaf {block inst} {
   set input ""
   set output ""
@@ -58,9 +62,20 @@ proc split_leaf {block inst} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $along $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
+  set count [llength $sorted]
+  set first [expr {max(1, ($count + 3) / 4)}]
+  set last [expr {$count - $first}]
+  set cut $first
+  set widest -1
+  for {set index $first} {$index <= $last} {incr index} {
+    set gap [expr {[lindex $sorted $index $along] - [lindex $sorted [expr {$index - 1}] $along]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
   set box [$inst getBBox]
   set here [expr {$along == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
   set mean_low [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $along}]] / double([llength $low])}]
