@@ -353,6 +353,41 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0; ``SIGNOFF FAIL`` (slack, goals): two hold buffers of the ECO's
        second shift session on a functional path
      - 9,814 (62,437 placed cells, 1,996 hold buffers, 91.04 mW)
+   * - rebuild_15
+     - 3fc386c
+     - ``make signoff`` from a clean clone with the register bridge and
+       packet pool mends, stopped after the route stage
+     - tree stage -13.7 (dsp); global routes, repaired: -32.5 (dsp,
+       ``u_fft.u_stage4.line_q``, launched by an LVT scan flop), +20.5
+       (pkt); routed, flow's extraction: -3.3 / +70.9
+     - -95.6 (global routes)
+     - -0.6 (FF, flow's extraction, before the ECO)
+     - 0
+     - 0 (route stage)
+     -
+   * - rebuild_16
+     - 494a538, then d523b40 and 511f909 from global routing on
+     - ``make signoff`` from a clean clone, stopped in the routed ECO
+     - tree stage +0.1 (dsp); global routes, repaired: -13.5 / +10.1;
+       routed, flow's extraction: +10.7 / +26.6
+     - -24.6 (global routes)
+     - +0.8 (FF, flow's extraction, before the ECO)
+     - 0
+     - 0 (route stage); the ECO's routing left 14 markers after its nine
+       steps and the stage stopped
+     -
+   * - rebuild_17
+     - 9326cfc, then 22aee6e, b2cb62b and 03a3ba3 from the ECO on
+     - ``make signoff`` from a clean clone; routed database equal to
+       ``rebuild_16``'s; ECO routed in sessions of their own; first sign-off
+       run stopped after ``clocks`` failed
+     - routed, flow's extraction: +10.7 / +26.6; after the ECO +17.3 / +34.7;
+       sign-off: ``slack`` 78 of 78 items passed
+     - 0
+     - after the ECO +8.5 (FF, flow's extraction); sign-off met
+     - 0
+     - 0; ``clocks`` failed: 93.3 ps of clock slew at TT on a split leaf
+     - 1,887 hold buffers (sign-off's power instances)
 
 Records
 -------

@@ -78,3 +78,64 @@ model, a return about 20 cycles later reached 32 buffers and about 80 cycles
 later dropped samples. The model's arrival times across the FIFO are
 approximate (about three pkt_clk cycles); the link's return cycle was checked
 cycle by cycle on the link alone.
+
+Layout of the mended block
+--------------------------
+
+Three runs of ``make signoff`` started from clean clones with an empty build
+folder. Slack here is the flow's own (extracted wires after routing, func mode,
+SS for setup and FF for hold) unless it is sign-off's.
+
+``rebuild_15`` (commit 3fc386c) was stopped after its route stage. The tree
+stage left func setup at -13.7 ps and the repair on the global routes -32.5 ps
+at SS, on ``u_fft.u_stage4.line_q[0][21]`` from ``line_carry_i``: the launching
+flop was an LVT ``SDFHx1``, clocked 60 ps after the capture flop's gated
+``line_clk``, and the flow barred every ``SDF*`` cell, so no repair could size
+it. Commit 494a538 lets the repairs size the SDFH flops (an SLVT ``SDFHx1``
+gives about 12 ps less clock-to-output at SS) and adds the routed ECO's setup
+step (``flow/eco_setup.tcl``); on ``rebuild_15``'s routed database that step
+took func setup at SS from -3.3 to +16.1 ps. Commit 3fc386c had already kept
+the ECO's hold sessions off the nets of paths with under 60 ps of setup slack
+at SS (``flow/eco_guard.tcl``).
+
+``rebuild_16`` (commit 494a538; d523b40 and 511f909 from global routing on, so
+that a fixed capture flop that the repair had widened keeps its master) met
+setup after the tree stage (+0.1 ps), repaired the global routes to -13.5 ps
+and routed to 0 violations, with +10.7 ps (dsp) and +26.6 ps (pkt) at SS after
+extraction. Its ECO sized three clock leaf drivers, split one leaf, swapped
+one flop's threshold voltage for func setup (+10.7 to +15.5 ps at SS) and gave
+15 guard buffers to shift hold, and its routing then left 14 markers after all
+nine steps, so the stage stopped.
+
+``rebuild_17`` (commit 9326cfc, fast-forwarded before its ECO stage to 22aee6e
+and then to b2cb62b, which change only the ECO's scripts and its input record,
+so every earlier stage kept its database) repeated ``rebuild_16`` up to the
+routed database exactly: 13,379 markers after the first detailed-routing
+iteration in both, and the same routed slack. Its ECO met the same 14 markers.
+The router had stopped on DRT-1231 (an SE pin of
+``u_packetizer.u_pool.g_row[17].stamp[59]`` without an access point) in the
+first attempt, and the attempt after it ran in the same session. Two rounds
+that rerouted the nets at the markers and then also 518 and 933 of their
+neighbours left the same 14 markers. The database written after them held none
+of the named nets' shapes at the markers: the shapes were at the nets' places
+before the rounds. The router reads the design at its first call in a session
+and keeps it, and later calls do not read the database again (no DRT-0150 in
+the log). Since b2cb62b each attempt runs in a session of its own
+(``flow/eco_route.tcl``). The first start of that ECO was stopped by the
+machine's out-of-memory killer while a routing trial ran beside it, and the
+stage ran again from its start. Round 1: DRT-1231 on the same pin in the first
+attempt; the second attempt, with that net's wires off, ended with 167, 5 and
+0 violations after three steps, with func setup at +17.3 ps (dsp) at SS and
+hold at -18.1 ps at FF on the extraction. Round 2 gave 13 hold buffers to
+shift hold (-16.7 ps before) and routed them in one attempt (1 and then 0
+violations), with +17.3 ps setup and +8.5 ps hold on its extraction. The
+ECO took 1,688 s and 1,208 s for its two rounds.
+
+The first sign-off run on that database passed every group that reported,
+``slack`` with 78 of 78 items among them, except ``clocks``: 93.3 ps of clock
+slew at TT (limit 60 ps) at ``u_input.sample_i[13]`` and four more sinks of
+clock leaf 2. The ECO had split that leaf by count: the new driver took the 10
+sinks around y = 47 um, the one at 71 um and 6 of the 22 around 87 um, and
+stood between the clusters with 55 um of wire. Commit 03a3ba3 cuts a split at
+the widest gap between the sinks instead, and the run was stopped before its
+remaining groups and own checks, to run the ECO and sign-off again.

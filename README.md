@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 to rebuild_14 (sign-off failed or stopped), rebuild_15 (3fc386c, stopped after routing), rebuild_16 (494a538 to 511f909, stopped in the routed ECO) | the 1.1 function with the register bridge and packet pool mends (499eff7, 4362806), re-implemented for fewer hold buffers, less area and less power | |
+| 1.2 | not yet made | rebuild_11 to rebuild_14 (sign-off failed or stopped), rebuild_15 (3fc386c, stopped after routing), rebuild_16 (494a538 to 511f909, stopped in the routed ECO), rebuild_17 (9326cfc, then b2cb62b and 03a3ba3 from the ECO on) | the 1.1 function with the register bridge and packet pool mends (499eff7, 4362806), re-implemented for fewer hold buffers, less area and less power | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -172,16 +172,21 @@ Open:
   (`runs/faults_record.rst`) are mended in the RTL (commits 499eff7 and
   4362806), with bench runs `reset_write` and `stall` in sign-off's bench and
   `reset_split` in `make check-bridge-split`, each failing on 35ea6e5 and
-  passing now (bench 18 of 18). The block is not yet laid out with the
-  mends and signed off. `rebuild_15` (clean clone of 3fc386c) reached routing
-  with setup at -32.5 ps at SS on the global routes (`u_fft.u_stage4.line_q`,
-  launched by an LVT scan flop that no repair could size) and was stopped.
-  `rebuild_16` (clean clone of 494a538, whose repairs may size scan flops,
-  fast-forwarded to 511f909 after a fixed capture flop was upsized) routed
-  with 0 violations; its ECO sized 4 cells for func setup at SS from +10.7 to
-  +15.5 ps and repaired shift hold from -4.8 ps with 15 guard buffers, but its
-  routing left 14 violations after the nine incremental steps, so the stage
-  stopped and sign-off did not run.
+  passing now (bench 18 of 18). The block is not yet signed off with the
+  mends. `rebuild_15` (clean clone of 3fc386c) was stopped after routing on
+  setup at the global routes; `rebuild_16` (494a538 to 511f909) routed with 0
+  violations and stopped in the routed ECO on 14 routing markers. `rebuild_17`
+  (clean clone of 9326cfc, fast-forwarded before its ECO stage to the ECO
+  fixes, which change only the ECO's scripts) repeated `rebuild_16` to the
+  routed database. With each ECO routing attempt in a session of its own
+  (b2cb62b) both ECO rounds routed to 0 violations. The sign-off run then
+  passed every group that reported (slack 78 of 78 items, drc, lvs, routing,
+  equiv, bench, gatesim, ir, power, goals) except `clocks`: 93.3 ps of clock
+  slew at TT (limit 60 ps) at five sinks of a clock leaf that the ECO had
+  split in two by count across two clusters of sinks. Commit 03a3ba3 splits
+  at the widest gap between the sinks. The ECO and sign-off of `rebuild_17`
+  are running again on that commit; the run was stopped there before its
+  remaining groups (faults, crossings, record) and own checks reported.
 - Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
   1.1 function): release 1.1 is folded into the sources (commit e1e6b74), with
   the locked 1.1 bench, whose runs pass 18 of 18 on the folded RTL. The
@@ -227,8 +232,9 @@ Known weaknesses:
 - scan_clk's skew in shift at SS was 79.6 ps on `rebuild_14` against the
   80 ps target (`make check-clocks`), a margin of 0.4 ps.
 - The routed ECO's hold sessions repair one mode's hold at the fast corner;
-  they now keep off nets of paths with under 60 ps of setup slack at SS
-  (`flow/eco_guard.tcl`), which no run has yet taken through sign-off.
+  they keep off nets of paths with under 60 ps of setup slack at SS
+  (`flow/eco_guard.tcl`). In `rebuild_17`'s first sign-off run, setup and
+  hold passed in every mode and corner with them.
 - The tree stage's repairs may size a fixed flop (the capture bus's) to
   another width; the global-route repair and the routed ECO return such a
   cell to its own master, the tree stage does not yet.
@@ -244,7 +250,11 @@ Known weaknesses:
   fast-only view needs; on `rebuild_13` the shift repair added 260.
 - `rebuild_12` reuses `rebuild_11`'s synthesis, placement and chains, so it is
   not a run from a clean checkout.
-- The ECO's routing uses the router's step mode (`-single_step_dr` and
+- The router keeps the design that it read at its first call for the rest
+  of a session, so the ECO runs each routing attempt in a session of its own
+  (`flow/eco_route.tcl`); with two attempts in one session, `rebuild_16` and
+  `rebuild_17` kept 14 markers that no step could clear. The ECO's routing
+  uses the router's step mode (`-single_step_dr` and
   `drt::step_dr`), which the router's Tcl marks as meant for algorithm
   development, and it holds the routed nets' non-default rule off while it
   routes, since the router reads those nets back without their taper. Its
