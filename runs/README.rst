@@ -386,8 +386,9 @@ views, with a 10% derate on the macros, so they are estimates.
      - 0
      - after the ECO +8.5 (FF, flow's extraction); sign-off met
      - 0
-     - 0; ``clocks`` failed: 93.3 ps of clock slew at TT on a split leaf
-     - 1,887 hold buffers (sign-off's power instances)
+     - 0; ``clocks`` failed: 93.3 ps of clock slew at TT on a split leaf;
+       again with 03a3ba3: 101.0 ps at ``u_pfb.coef_c[46]``
+     - 1,887 hold buffers (sign-off's power instances, first sign-off run)
 
 Records
 -------

@@ -139,3 +139,14 @@ sinks around y = 47 um, the one at 71 um and 6 of the 22 around 87 um, and
 stood between the clusters with 55 um of wire. Commit 03a3ba3 cuts a split at
 the widest gap between the sinks instead, and the run was stopped before its
 remaining groups and own checks, to run the ECO and sign-off again.
+
+The second ECO on 03a3ba3 split leaf 2 with 11 of its 32 sinks and routed
+both rounds to 0 violations (round 2: 4 hold buffers for shift hold, -7.8 ps
+at FF before them). Sign-off passed every group that reported, ``crossings``
+20 of 20 among them, except ``clocks`` again: 101.0 ps of clock slew at TT at
+``u_pfb.coef_c[46]``, the one sink at y = 71 um between the clusters. The
+split measures each sink at its instance's centre, which for the coefficient
+register file lies about 20 um above its clock pins on the left edge, so the
+widest gap fell above ``coef_c[46]`` and the new driver took it with the
+lower cluster. The block is not signed off with the mends. The run stopped
+with the session, before ``faults``, ``record`` and the own checks reported.

@@ -17,7 +17,7 @@ signed off in three modes (func, shift, capture).
 |---|---|---|---|---|
 | 1.0 | e2c2624 | rebuild_5 | the block as specified | `make signoff`: `SIGNOFF PASS whittling_chn: 29 passed` and 8 own checks; `--release`: 30 passed |
 | 1.1 | 8ee45ac | rebuild_9 | 1.0 with DSP_STATUS.FIFO_OVERFLOW cleared by a write, made as an ECO on 1.0's routed database | `make signoff`: `SIGNOFF PASS whittling_chn_eco1: 30 passed` with its own checks, views and pins; `--release`: 31 passed |
-| 1.2 | not yet made | rebuild_11 to rebuild_14 (sign-off failed or stopped), rebuild_15 (3fc386c, stopped after routing), rebuild_16 (494a538 to 511f909, stopped in the routed ECO), rebuild_17 (9326cfc, then b2cb62b and 03a3ba3 from the ECO on) | the 1.1 function with the register bridge and packet pool mends (499eff7, 4362806), re-implemented for fewer hold buffers, less area and less power | |
+| 1.2 | not yet made | rebuild_11 to rebuild_14 (sign-off failed or stopped), rebuild_15 (3fc386c, stopped after routing), rebuild_16 (494a538 to 511f909, stopped in the routed ECO), rebuild_17 (9326cfc, then b2cb62b and 03a3ba3 from the ECO on; `clocks` failed on one split clock leaf) | the 1.1 function with the register bridge and packet pool mends (499eff7, 4362806), re-implemented for fewer hold buffers, less area and less power | |
 
 Each release is rebuilt from its own commit: `make signoff` of a clean clone of
 e2c2624 rebuilds and signs off 1.0, and of 8ee45ac rebuilds 1.0 and then the
@@ -179,14 +179,22 @@ Open:
   (clean clone of 9326cfc, fast-forwarded before its ECO stage to the ECO
   fixes, which change only the ECO's scripts) repeated `rebuild_16` to the
   routed database. With each ECO routing attempt in a session of its own
-  (b2cb62b) both ECO rounds routed to 0 violations. The sign-off run then
+  (b2cb62b) both ECO rounds routed to 0 violations. Its first sign-off run
   passed every group that reported (slack 78 of 78 items, drc, lvs, routing,
   equiv, bench, gatesim, ir, power, goals) except `clocks`: 93.3 ps of clock
-  slew at TT (limit 60 ps) at five sinks of a clock leaf that the ECO had
-  split in two by count across two clusters of sinks. Commit 03a3ba3 splits
-  at the widest gap between the sinks. The ECO and sign-off of `rebuild_17`
-  are running again on that commit; the run was stopped there before its
-  remaining groups (faults, crossings, record) and own checks reported.
+  slew at TT (limit 60 ps) at five sinks of clock leaf 2, which the ECO had
+  split in two by count across two clusters of sinks. With the split at the
+  widest gap between sinks (03a3ba3) the ECO and sign-off ran again: every
+  group that reported passed again (crossings 20 of 20 among them) except
+  `clocks`, now 101.0 ps at TT at one sink, `u_pfb.coef_c[46]`, which lies
+  between the clusters. The split measures each sink at its instance's
+  centre, so the coefficient register file counts some 20 um above its
+  clock pins, the widest gap fell above `coef_c[46]`, and the new driver
+  stood at the centre of sinks that are not one cluster. The block is
+  therefore not signed off with the mends: the split must place sinks by
+  their pins and check the wire of each half before routing. The run was
+  stopped when the session ended, before `faults`, `record` and the own
+  checks reported.
 - Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
   1.1 function): release 1.1 is folded into the sources (commit e1e6b74), with
   the locked 1.1 bench, whose runs pass 18 of 18 on the folded RTL. The
