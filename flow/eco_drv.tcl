@@ -31,6 +31,9 @@ read_sdc_strict $mode_sdc(func)
 # around y = 47 um (the coefficient register file and its flops), one at 71 um and 22 around 87 um, near
 # its driver; the lower half by count took the first 11 and 6 of the 22, the new driver stood between
 # the clusters with 55 um of wire, and sign-off read 93.3 ps of clock slew at TT there (limit 60 ps).
+# Each sink counts at its pin: at its instance's centre the register file's clock pins (y = 77 um)
+# counted at 62 um, the widest gap fell above u_pfb.coef_c[46] (71 um), the new driver took it with the
+# lower cluster, and sign-off read 101.0 ps there. By pins, leaf 2 splits off the 8 flops around 48 um.
 proc split_leaf {block inst} {
   set input ""
   set output ""
@@ -51,7 +54,7 @@ proc split_leaf {block inst} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $output} {
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }

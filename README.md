@@ -191,8 +191,12 @@ Open:
   centre, so the coefficient register file counts some 20 um above its
   clock pins, the widest gap fell above `coef_c[46]`, and the new driver
   stood at the centre of sinks that are not one cluster. The block is
-  therefore not signed off with the mends: the split must place sinks by
-  their pins and check the wire of each half before routing. The run was
+  therefore not signed off with the mends. The split now measures each sink
+  at its pin (the register file's clock pins lie at y = 77 um, near the
+  leaf's driver), which leaves the 8 flops around y = 48 um to the new
+  driver; no run has yet taken that change through the ECO and sign-off,
+  which is the next step (from the routed database, about 1 h 20 min). The
+  run was
   stopped when the session ended, before `faults`, `record` and the own
   checks reported.
 - Release 1.2 (hold-buffer, area and power recovery by clock structure, on the
