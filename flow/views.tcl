@@ -50,28 +50,33 @@ if {$routed} {
 }
 report_stage_time "parasitics $name" $start
 
-# Constrain the mode on the built trees, leaving the clock ports without a driving cell. write_timing_model
-# adds that cell's delay to every arc from or checked against the clock port (24 to 29 ps at SS), where the
-# chip's own tree drives the port. Record the cells whose inferred clock gating is not timed, because
-# write_sdc leaves that command out.
+# Constrain the mode on the built trees, leaving every port without a driving cell while the timing model
+# is written. write_timing_model counts a port's driving cell into each of the port's arcs, and the chip's
+# timer adds its own driver again: at the clock ports that was 24 to 29 ps at SS in every arc, and at a
+# data input whose pin carries a long wire (smp_sync, 6.8 fF) it read that input's hold 20 ps optimistic
+# and its setup 20 ps pessimistic. The data ports' driving cells are applied once the model is written,
+# for the block's own slacks and the written SDC; the clock ports keep none, since the chip's own tree
+# drives them. Record the cells whose inferred clock gating is not timed, because write_sdc leaves that
+# command out.
 set ::clock_tree_built 1
 set clock_ports {}
+set data_drives {}
 set ungated_cells {}
 rename set_driving_cell original_set_driving_cell
 proc set_driving_cell {args} {
-  global clock_ports
+  global clock_ports data_drives
   set options [lrange $args 0 end-1]
   set data_ports [lmap port [all_inputs -no_clocks] { get_full_name $port }]
   set data {}
   foreach port [lindex $args end] {
     if {[get_full_name $port] in $data_ports} {
-      lappend data $port
+      lappend data [get_full_name $port]
     } else {
       lappend clock_ports [get_full_name $port]
     }
   }
   if {[llength $data]} {
-    original_set_driving_cell {*}$options $data
+    lappend data_drives [list $options $data]
   }
 }
 rename set_disable_inferred_clock_gating original_set_disable_inferred_clock_gating
@@ -88,6 +93,22 @@ foreach command {set_driving_cell set_disable_inferred_clock_gating} original {o
   rename $original $command
 }
 puts "views: driving cell left off [lsort -unique $clock_ports]"
+
+# Write the timing model with no port driven
+write_timing_model -library_name $name -cell_name $design_name $views_dir/$name.lib
+report_stage_time "timing model $name" $start
+
+# Drive the data ports as the SDC says, for the block's own slacks and the written SDC
+set driven 0
+foreach drive $data_drives {
+  lassign $drive options ports
+  set_driving_cell {*}$options [get_ports $ports]
+  incr driven [llength $ports]
+}
+if {$driven == 0 && [llength [all_inputs -no_clocks]]} {
+  error "views: the SDC of $mode drives no data port"
+}
+puts "views: driving cell set on $driven data ports after the model"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set worst_slacks [lmap side {max min} { format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]] }]
@@ -131,6 +152,7 @@ foreach command [split [string map [list "\\\n" " "] [join $written \n]] \n] {
 }
 set unreferenced [lmap object $unreferenced { string range $object 11 end-1 }]
 set referenced {}
+set input_references {}
 set held {}
 set lines {}
 foreach line $written {
@@ -144,6 +166,9 @@ foreach line $written {
   }
   set sides [expr {$side eq "" ? {min max} : [string range $side 1 end-1]}]
   set port [string range $ports 12 end-2]
+  if {$command eq "set_input_delay"} {
+    dict set input_references $port [list $clock $pin]
+  }
   foreach side $sides {
     set arrival [expr {$command eq "set_output_delay" && $side eq "max" && $port in $unreferenced ? 0.0 : [reference_arrival $pin $clock $side]}]
     set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
@@ -183,10 +208,6 @@ foreach port [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_
 }
 close $handle
 
-# Write the timing model
-write_timing_model -library_name $name -cell_name $design_name $views_dir/$name.lib
-report_stage_time "timing model $name" $start
-
 # write_timing_model builds each clock-to-output table from the late arrival at the port alone, and
 # without the block's derates, so hold at the outputs reads optimistic through the model. The hold view is
 # the same model with every such table moved by the early arrival less the late one. The early arrival
@@ -194,6 +215,28 @@ report_stage_time "timing model $name" $start
 # takes it, with the derates unset. Both count from the registers alone: OpenSTA can't unset an input
 # delay with a reference pin, so paths from the inputs are told apart by their tags, which name no
 # launching clock pin.
+#
+# write_timing_model leaves the derates out of the inputs' setup and hold constraints too, which read up
+# to 50 ps optimistic at SS through the model. Each input's constraints are moved by its worst slack
+# without the derates less its slack with them, measured on the flat block, less the change in the
+# reference arrival that its input delay counts from, which the model's constraints do not include. A
+# constraint of an input that has no finite slack of its kind in the block (a reset, pps's hold, the scan
+# inputs in func) stays as written, and the session names the input.
+proc input_slacks {} {
+  global held
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {$port_name ni $held && [string is double -strict $slack] && abs($slack) < 1e6} {
+        dict set slacks $port_name $side $slack
+      }
+    }
+  }
+  return $slacks
+}
+set derated_slacks [input_slacks]
 set arrivals {}
 foreach side {min max} {
   if {$side eq "max"} {
@@ -223,11 +266,36 @@ foreach side {min max} {
   }
 }
 
-# Copy the model, moving each clock-to-output delay table by its port's early less late arrival
+set underated_slacks [input_slacks]
+set constraint_shifts {}
+dict for {port derated} $derated_slacks {
+  foreach side [dict keys $derated] check [lmap side [dict keys $derated] { dict get {max setup min hold} $side }] {
+    if {![dict exists $underated_slacks $port $side]} {
+      error "views: $port has a $check slack with the derates and none without them"
+    }
+    set change [expr {[dict get $underated_slacks $port $side] - [dict get $derated $side]}]
+    if {[dict exists $input_references $port]} {
+      lassign [dict get $input_references $port] clock pin
+      lassign [dict get $referenced $clock] early late
+      set change [expr {$side eq "max" ? $change + [reference_arrival $pin $clock max] - $late
+                                       : $change - ([reference_arrival $pin $clock min] - $early)}]
+    }
+    dict set constraint_shifts $port $check $change
+  }
+}
+
+# Copy the model, moving each input's setup and hold constraints by the derates' share, into the model
+# itself and the hold view, and in the hold view each clock-to-output delay table by its port's early
+# less late arrival
 set handle [open $views_dir/$name.lib]
 set model [split [read $handle] \n]
 close $handle
+set model_lines {}
+set constrained 0
+set largest_constraint {setup 0.0 hold 0.0}
 set lines {}
+set group ""
+set unmoved {}
 set pin ""
 set related ""
 set type ""
@@ -235,9 +303,10 @@ set table ""
 set moved 0
 set largest 0.0
 foreach line $model {
+  set model_line $line
   if {[regexp {^library \((\S+)\) \{} $line]} {
     set line "library (${name}_hold) \{"
-  } elseif {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+  } elseif {[regexp {^\s*(pin|bus)\("(.+)"\) \{} $line -> group pin]} {
     set related ""
     set type ""
   } elseif {[regexp {^\s*related_pin : "(.+)";} $line -> related]} {
@@ -253,12 +322,37 @@ foreach line $model {
     set largest [expr {min($largest, $shift)}]
     set line $head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]$tail
     incr moved
+  } elseif {[regexp {^(setup|hold)_(rising|falling)$} $type -> check] && $table in {rise_constraint fall_constraint}
+            && [regexp {^\s*values\(} $line]} {
+    if {$group ne "pin" || ![regexp {^(\s*values\(")(.*)("\);)$} $line -> head values tail]} {
+      error "views: $group $pin's $type $table against $related is not a pin's table of one line: $line"
+    }
+    if {[dict exists $constraint_shifts $pin $check]} {
+      set shift [dict get $constraint_shifts $pin $check]
+      dict set largest_constraint $check [expr {max([dict get $largest_constraint $check], $shift)}]
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]$tail
+      set model_line $line
+      incr constrained
+    } else {
+      dict set unmoved $pin 1
+    }
   }
+  lappend model_lines $model_line
   lappend lines $line
 }
-set handle [open $views_dir/${name}_hold.lib w]
-puts -nonewline $handle [join $lines \n]
-close $handle
+if {$constrained == 0} {
+  error "views: the model of $name has no input constraint to move"
+}
+if {[dict size $unmoved]} {
+  puts "views: constraints kept as written, for inputs with no finite slack of their kind in the block: [lsort [dict keys $unmoved]]"
+}
+foreach {file content} [list $views_dir/$name.lib $model_lines $views_dir/${name}_hold.lib $lines] {
+  set handle [open $file w]
+  puts -nonewline $handle [join $content \n]
+  close $handle
+}
+puts [format "views: %s.lib and its hold view: %d input constraint tables moved by up to +%.1f ps (setup) and +%.1f ps (hold)" \
+  $name $constrained [dict get $largest_constraint setup] [dict get $largest_constraint hold]]
 puts [format "views: %s_hold.lib written, %d clock-to-output tables moved by up to %.1f ps" $name $moved $largest]
 report_stage_time "hold view $name" $start
 

@@ -8,8 +8,9 @@ set name ${design_name}_${mode}_$corner
 file mkdir $work_dir
 
 # A port's slack through the model may differ from the flat block's by this much, at the inputs and the
-# outputs, in setup and in hold alike. OpenSTA's models read 10 to 40 ps optimistic at the inputs
-# against the extracted block.
+# outputs, in setup and in hold alike. OpenSTA's models leave the block's derates out; the views give the
+# inputs' constraints the derates' share, and the hold view the clock-to-output tables, but the outputs'
+# hold keeps the port load's delay twice (doc/integration.rst).
 set tolerance_ps 45.0
 
 # The resets reach recovery and removal checks, and in test mode pkt_rst_n reaches axis_tvalid through
