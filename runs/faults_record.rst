@@ -148,5 +148,36 @@ at FF before them). Sign-off passed every group that reported, ``crossings``
 split measures each sink at its instance's centre, which for the coefficient
 register file lies about 20 um above its clock pins on the left edge, so the
 widest gap fell above ``coef_c[46]`` and the new driver took it with the
-lower cluster. The block is not signed off with the mends. The run stopped
-with the session, before ``faults``, ``record`` and the own checks reported.
+lower cluster. The run stopped with the session, before ``faults``, ``record``
+and the own checks reported.
+
+Commit 2eba522 measures each sink at its pin. The ECO and sign-off then ran a
+third time in ``rebuild_17``, now a clean clone of 2eba522 in a new checkout
+on the same build folder (every stage up to the routed database kept its
+database, its inputs being the same by content). The ECO split leaf 2 with
+the 8 flops around y = 48 um; round 1 met DRT-1231 on the same pin in its
+first attempt and routed in its second (1,699 s in all), round 2 gave 2 hold
+buffers to shift hold (-3.9 ps at FF before them) and routed them with 0
+violations (925 s). ``signoff run --record`` ended ``SIGNOFF PASS
+whittling_chn: 29 passed``, ``clocks`` 27 of 27 among them, with setup at SS
++17.3 ps, hold at FF +10.0 ps, 9,700.4 um2 and 90.29 mW. Of the own checks,
+nine passed and ``check-views`` failed: through the timing model and hold
+view of shift and capture at SS, ``smp_sync``'s hold read 50.0 ps more slack
+than in the flat block, over the read-back's 45 ps.
+
+The model counted ``smp_sync``'s driving cell twice. ``write_timing_model``
+folds a port's driving cell into the port's arcs, and the read-back's top
+drives the model's pin again, as a chip's timer does. The routed ECO's hold
+buffer at that input left 6.8 fF of wire on the port, so the driver's delay
+was 20 ps there (3 ps at ``smp_valid``), which read hold 20 ps optimistic and
+setup 20 ps pessimistic. On top of that the model leaves out the block's
+derates, about 30 ps at SS at every input. Commit bd6cd11 writes the model
+before the data ports' driving cells are applied, and moves each input's
+setup and hold constraints by its flat slack without the derates less its
+slack with them, less the change in the reference arrival that its input
+delay counts from, in the model and in its hold view. Views written so from
+``rebuild_17``'s final database (a run of ``make views`` with ``VIEWS_ODB``,
+outside ``make signoff``) read back with every session passing: inputs from
+-31.3 to +13.0 ps in setup and from -8.9 to -3.2 ps in hold against the flat
+block, outputs up to +33.9 ps in hold at SS, as before.
+
