@@ -7,18 +7,18 @@ column. This note gives what you need to place the block, clock it, feed its
 supplies and read its views. Ports and registers are in ``interface.rst``, and
 the test modes in ``test.rst``.
 
-Release 1.1 is the current block. It is release 1.0 with one change made as an
-ECO on the routed layout: a write to DSP_STATUS with bit 6 set clears
-FIFO_OVERFLOW, and writes to DSP_STATUS are accepted (``interface.rst``). Its
-ports, pins, pin order, outline, clock trees and scan chains are those of 1.0,
-so a chip floorplan made for 1.0 takes 1.1 as it is. ``make signoff`` from a
-clean checkout of commit 8ee45ac with an empty build folder (run
-``rebuild_9``) ended ``SIGNOFF PASS`` for both 1.0 and 1.1, with every own
-check passing. The views of release 1.1 are written from the ECO's database
-into ``build/whittling_chn_eco1/views/``, and those of 1.0 into
-``build/whittling_chn/views/``. Both sets now hold a hold view beside each
-timing model (below). Release 1.0 (commit e2c2624, run ``rebuild_5``) was
-handed off without hold views.
+Release 1.2 is the current block. It has the function of release 1.1 (a
+write to DSP_STATUS with bit 6 set clears FIFO_OVERFLOW) with three mends at
+reset and under backpressure (``interface.rst``): a COEF or MAP write that a
+dsp reset meets in flight completes once, a short stall of ``axis_tready``
+drops no packet while a buffer is free, and a reset at any instant leaves the
+register port answering. It is a new layout, with new clock trees and scan
+chains, and its pins and pin order are those of 1.1 (``make check-pins``), so
+a chip floorplan made for 1.1 takes 1.2 as it is. ``make signoff`` from a
+clean checkout with an empty build folder (run ``rebuild_18``, commit
+bd6cd11) ended ``SIGNOFF PASS`` with every own check passing. Its views are
+written into ``build/whittling_chn/views/``, with a hold view beside each
+timing model (below).
 
 Figures
 -------
@@ -26,10 +26,8 @@ Figures
 Every figure in these notes that a rebuild can change stands in this table,
 with the run that gave it. Runs are listed in ``runs/README.rst``. "views"
 names the views written by ``make views`` from the final database of
-``rebuild_5`` within its ``make signoff`` at commit e2c2624, "1.1 views" those
-written from the ECO's database of ``rebuild_9`` within its ``make signoff``
-at commit 8ee45ac, and "check-views" the read-back by ``make check-views`` in
-the same run. Figures that rest on the
+``rebuild_18`` within its ``make signoff`` at commit bd6cd11, and
+"check-views" their read-back by ``make check-views`` in the same run. Figures that rest on the
 SRAMs' typical-only views or on the drop analysis's assumed macro power are
 marked as estimates.
 
@@ -42,51 +40,50 @@ marked as estimates.
      - run
    * - outline
      - 148.77 x 177.12 um (26,350 um2), core 144.45 x 172.80 um
-     - ``rebuild_5``
+     - ``rebuild_18``
    * - standard cells
-     - 67,324, of which 6.8% SLVT
-     - ``rebuild_9``, 1.1
+     - 61,375, of which 5.0% SLVT; 1,881 hold buffers
+     - ``rebuild_18``
    * - worst setup, every mode, SS, 5% OCV
-     - +7.4 ps (estimate)
-     - ``rebuild_9``, 1.1
+     - +17.3 ps (estimate)
+     - ``rebuild_18``
    * - worst hold, every mode, FF
-     - +6.4 ps in func, shift and capture (estimate)
-     - ``rebuild_9``, 1.1
+     - +10.0 ps in func, shift and capture (estimate)
+     - ``rebuild_18``
    * - insertion delay, SS, func (capture)
-     - dsp_clk 273.1 (314.1) ps, pkt_clk 287.0 (329.1) ps
-     - ``rebuild_9``, 1.1, ``make check-clocks``
-   * - skew, SS / FF, func and capture
-     - dsp 53.7 / 46.3 ps, pkt 50.1 / 47.2 ps, cfg 3.1 / 2.7 ps
-     - ``rebuild_9``, 1.1, ``make check-clocks``
+     - dsp_clk 254.5 (301.0) ps, pkt_clk 267.3 (307.7) ps
+     - ``rebuild_18``, ``make check-clocks``
+   * - skew, SS / FF, func (capture)
+     - dsp 46.5 / 35.2 (48.0 / 35.2) ps, pkt 41.4 / 38.2 ps, cfg 9.6 / 6.6 ps
+     - ``rebuild_18``, ``make check-clocks``
    * - register clock arrival in func, early to late (SS)
-     - dsp_clk 205.1 to 236.0 ps, pkt_clk 212.5 to 244.9 ps,
-       cfg_clk 130.4 to 150.0 ps
+     - dsp_clk 194.6 to 224.8 ps, pkt_clk 199.6 to 229.1 ps,
+       cfg_clk 131.6 to 151.7 ps
      - views
    * - register clock arrival in func, early to late (TT)
-     - dsp_clk 160.1 to 183.7 ps, pkt_clk 164.6 to 190.1 ps,
-       cfg_clk 101.3 to 116.3 ps
+     - dsp_clk 151.5 to 174.6 ps, pkt_clk 154.7 to 177.3 ps,
+       cfg_clk 102.2 to 117.8 ps
      - views
    * - register clock arrival in func, early to late (FF)
-     - dsp_clk 136.1 to 155.9 ps, pkt_clk 139.7 to 160.6 ps,
-       cfg_clk 86.1 to 98.6 ps
+     - dsp_clk 128.5 to 148.1 ps, pkt_clk 130.7 to 150.3 ps,
+       cfg_clk 86.9 to 100.0 ps
      - views
-   * - static IR drop at 2 mW a macro
-     - VDD 2.83%, VSS 2.21% (estimate)
-     - ``rebuild_9``, 1.1
-   * - power on the bench's workload
-     - 98.5 mW (estimate)
-     - ``rebuild_9``, 1.1
+   * - static IR drop
+     - VDD 2.80%, VSS 2.19% (estimate)
+     - ``rebuild_18``
+   * - power on the bench's workload, TT
+     - 90.3 mW (estimate)
+     - ``rebuild_18``
    * - timing models and hold views against the flat block, input setup and
        hold, largest of the three modes
-     - ss +33.9 and +38.5 ps, tt -30.4 and +27.7 ps, ff -22.2 and +22.6 ps
-       (each the largest difference by size; the negative ones are input
-       setup in shift)
-     - 1.1 views, check-views
+     - ss -31.3 and -8.9 ps, tt -27.2 and -5.6 ps, ff -23.7 and -3.3 ps
+       (each the largest difference by size; the setup figures are input setup
+       in shift, and func and capture read up to +13.0 ps in setup)
+     - views, check-views
    * - timing models and hold views against the flat block, output setup and
        hold, largest of the three modes
-     - ss -22.7 and +34.0 ps, tt -16.2 and +21.2 ps, ff -12.1 and +15.5 ps
-       (1.0's views of ``rebuild_9``: the same within 0.1 ps)
-     - 1.1 views, check-views
+     - ss -17.7 and +34.0 ps, tt -9.6 and +21.1 ps, ff +7.2 and +15.4 ps
+     - views, check-views
 
 A difference in the last two rows is the largest of a port's slack through
 the model and its hold view less its slack in the extracted block, so a
@@ -100,7 +97,8 @@ M5 on the south and north edges. ``whittling_chn_pin_order.txt`` among the
 views gives each pin's edge, layer, position and order. A copy written from
 ``rebuild_1``'s final database is kept as ``doc/whittling_chn_pin_order.txt``.
 The floorplan places the pins, so ``rebuild_2`` gave the same table, and
-``rebuild_5``'s views hold a table equal to it line for line.
+``rebuild_5``'s and ``rebuild_18``'s views hold a table equal to it line for
+line (``make check-pins`` compares it).
 
 ======  =====  ====  ==============================================================
 edge    layer  pins  signals
@@ -192,10 +190,9 @@ platform's rules. Two sessions run at a time, on two threads each, and the whole
 set takes about a quarter of an hour. With ``VIEWS_ODB`` set, the views are
 written from that database as it stands, and nothing is rebuilt, for example
 ``make views VIEWS_ODB=build/whittling_chn/6_final.odb VIEWS_DIR=build/views``.
-The release 1.1 views are written the same way from the ECO's database
-(``make eco1-checks``, into ``build/whittling_chn_eco1/views/``), and ``make
-check-eco-pins`` shows that their abstract's pins and their pin order equal
-1.0's.
+``make check-pins`` shows that the abstract's pins and its pin order equal
+release 1.1's (``tests/cases/release_1_1_pins.lef`` and
+``doc/whittling_chn_pin_order.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +228,10 @@ check-eco-pins`` shows that their abstract's pins and their pin order equal
 The SRAM cells in the GDS are empty because the kit's memories have abstract
 views only. Merge their layouts, where you have them, before DRC and LVS. The
 three SPEF files differ only in their date line, because the kit has one set
-of extraction rules. They leave 1,214 driver pins without parasitics in
-``rebuild_5``; the 1,216 of ``rebuild_1`` were all outputs that drive nothing
+of extraction rules. They leave 131 driver pins without parasitics in
+``rebuild_18``; the 1,216 of ``rebuild_1`` were all outputs that drive nothing
 (the tree builder's dummy loads and unread SRAM data bits), and those of
-``rebuild_5`` were not listed one by one.
+``rebuild_18`` were not listed one by one.
 
 Corners and modes
 ~~~~~~~~~~~~~~~~~
@@ -260,14 +257,19 @@ captures it, clock-to-output arcs, the earliest and latest clock-tree latency
 from each clock port, and the pin capacitances. In func and capture the resets
 and ``pps`` have setup arcs only, because the block takes them through
 synchronizers and times no hold on them. OpenSTA's ``write_timing_model``
-unsets the block's derates while it computes the arcs, so the model holds no
-derate. Apply your own derates to the models as to any cell.
+computes the arcs without the block's derates. The views then move each
+input's setup and hold constraint by the derates' share, measured on the flat
+block (its slack without the derates less its slack with them), so the input
+arcs hold the block's derates and the clock-to-output arcs of the model hold
+none. Apply your own derates to the clock-to-output arcs, not to the input
+constraints, which would then count them twice.
 
-The clock ports were characterized without a driver, because a timing model
-counts a driving cell on the clock port in every arc of that clock (24 to 29 ps
-at ss), where your own tree drives the port. The SDC of each mode and corner
-describes the same conditions. It holds the block's clocks, uncertainties,
-derates, case analysis, exceptions, port drivers and loads, and its port delays
+Every port was characterized without a driver, because a timing model counts
+a port's driving cell in that port's arcs (24 to 29 ps at ss in every arc of a
+clock port, 20 ps at ``smp_sync``, whose pin carries 6.8 fF of wire), where
+your own drivers and tree drive the ports. The SDC of each mode and corner
+holds the block's clocks, uncertainties, derates, case analysis, exceptions,
+the data ports' drivers and loads that the block was timed with, and its port delays
 as numbers counted from the edge at the clock port: the block's budget with the
 register arrival of that corner added to an input delay and taken from an
 output delay. Each file states the arrivals it used in its header. It sources
@@ -293,8 +295,8 @@ early derate already, an early derate of your own on them makes hold at the
 outputs a few percent pessimistic.
 
 Through the model and its hold view, every port's setup and hold slack lies
-within the 45 ps of the flat block's that the read-back allows (see Figures),
-and most differences are optimistic. The resets are not compared, because they
+within the 45 ps of the flat block's that the read-back allows (see Figures).
+Hold at the outputs reads optimistic, and input setup in shift pessimistic. The resets are not compared, because they
 reach recovery and removal checks, and in test mode ``pkt_rst_n`` reaches
 ``axis_tvalid`` through logic alone.
 
@@ -344,20 +346,20 @@ The results of the last read-back are under Figures.
 Known weaknesses
 ----------------
 
-- Hold at FF is met by +3.1 ps (``rebuild_5``; +6.4 ps in ``rebuild_7``),
-  and setup at SS by +7.4 ps. Flat timing of
+- Hold at FF is met by +10.0 ps and setup at SS by +17.3 ps
+  (``rebuild_18``). Flat timing of
   the chip can read hold inside the block a few ps worse than the block's own
   sign-off, so time the block's ports flat and keep the chip's own margin.
 - The register bridge needs a target clock of at least twice the cfg clock,
   which holds in func mode but not for capture pulses.
 - Every timing figure rests on typical-only SRAM views, and the drop analysis
   on 2 mW a macro, so both are estimates.
-- The models read optimistic at the inputs, and the hold views at the outputs,
-  by the figures above. In shift mode the models' input setup reads up to
-  30.4 ps pessimistic at TT and 22.2 ps at FF.
+- The hold views read optimistic at the outputs, by the figures above. In
+  shift mode the models' input setup reads up to 31.3 ps
+  pessimistic at ss.
 - A model's clock-to-output table, taken back to zero load, equals the block's
   late arrival with the SDC's 10 fF already on the port (within 4.5 ps over the
-  744 tables of func and shift at FF), so at a 10 fF load that load's delay is
+  744 tables of func and shift at FF of ``rebuild_9``'s views), so at a 10 fF load that load's delay is
   counted twice, about 14 ps on ``axis_tvalid`` at FF. In setup this makes up
   for the derate that the model leaves out. The hold view holds the early
   derate, so there it stays, and it is most of the remaining optimism in hold
@@ -366,8 +368,7 @@ Known weaknesses
   ``pkt_rst_n`` to ``axis_tvalid`` in shift and capture, so hold on that arc
   reads optimistic. The read-back does not compare the resets.
 - An ECO on the routed block (``make eco``) routes only the nets that it
-  changed, in the router's incremental mode, and stops if violations are
-  left. Its first two routing steps still pass over the whole die: 9 hold
-  buffers took 36 min in all on 6 threads, two hold sessions and one retry
-  after DRT-1231 included (``eco_trial_2`` in
-  ``runs/closure_record.rst``).
+  changed, in the router's incremental mode, each attempt in a session of its
+  own, and stops if violations are left. Its first routing steps still pass
+  over the whole die: in ``rebuild_18`` its two rounds took 47 min (1,818 s and 975 s) on 8
+  threads, a retry after DRT-1231 included (``runs/faults_record.rst``).

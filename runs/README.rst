@@ -377,18 +377,33 @@ views, with a 10% derate on the macros, so they are estimates.
        steps and the stage stopped
      -
    * - rebuild_17
-     - 9326cfc, then 22aee6e, b2cb62b and 03a3ba3 from the ECO on
+     - 9326cfc, then 22aee6e, b2cb62b, 03a3ba3 and 2eba522 from the ECO on
      - ``make signoff`` from a clean clone; routed database equal to
-       ``rebuild_16``'s; ECO routed in sessions of their own; first sign-off
-       run stopped after ``clocks`` failed
+       ``rebuild_16``'s; ECO routed in sessions of their own; ECO and
+       sign-off run three times
      - routed, flow's extraction: +10.7 / +26.6; after the ECO +17.3 / +34.7;
-       sign-off: ``slack`` 78 of 78 items passed
+       sign-off: ``slack`` 78 of 78 items passed, +17.3 (func and capture)
      - 0
-     - after the ECO +8.5 (FF, flow's extraction); sign-off met
+     - sign-off: met, worst +10.0 (FF)
      - 0
      - 0; ``clocks`` failed: 93.3 ps of clock slew at TT on a split leaf;
-       again with 03a3ba3: 101.0 ps at ``u_pfb.coef_c[46]``
-     - 1,887 hold buffers (sign-off's power instances, first sign-off run)
+       with 03a3ba3: 101.0 ps at ``u_pfb.coef_c[46]``; with 2eba522:
+       ``SIGNOFF PASS whittling_chn: 29 passed``, own check
+       ``check-views`` failed (``smp_sync`` hold through the model)
+     - 9,700 (61,375 standard cells, 1,881 hold buffers, 90.29 mW)
+   * - rebuild_18
+     - 2eba522, then bd6cd11 from the ECO on
+     - ``make signoff`` from a clean clone with an empty build folder,
+       release 1.2 (``release_record.rst``)
+     - routed, flow's extraction: +10.7 / +26.6; after the ECO +17.3 / +34.7;
+       sign-off: +17.3 (func and capture), ``slack`` 78 of 78 items
+     - 0
+     - sign-off: met, worst +10.0 (FF)
+     - 0
+     - 0; ``SIGNOFF PASS whittling_chn: 29 passed`` and all 10 own checks
+       (rc 0); ``--release``: ``SIGNOFF PASS whittling_chn: 30 passed``
+     - 9,700 (61,375 standard cells, 1,881 hold buffers, 90.29 mW); final
+       DEF and netlist equal to ``rebuild_17``'s
 
 Records
 -------

@@ -44,6 +44,16 @@ rebuild_14  e965b48,   release 1.2 candidate: ``signoff run`` failed
             626ad81    ``slack`` and ``goals`` (setup at SS, -33.3 ps, in
                        func and capture); no ``--release`` run
                        (``recovery_record.rst``)
+rebuild_17  9326cfc,   release 1.2 candidate with the fault mends, its ECO
+            2eba522    and sign-off run three times: ``clocks`` failed
+                       twice, then ``SIGNOFF PASS whittling_chn: 29
+                       passed`` with own check ``check-views`` failing;
+                       no ``--release`` run (``faults_record.rst``)
+rebuild_18  2eba522,   release 1.2: ``make signoff`` ended ``SIGNOFF PASS
+            bd6cd11    whittling_chn: 29 passed`` with all 10 own checks
+                       (rc 0); ``signoff run --release`` on the same build
+                       ended ``SIGNOFF PASS whittling_chn: 30 passed`` (rc
+                       0) (below)
 ==========  =========  ======================================================
 
 Release run on rebuild_4
@@ -134,3 +144,48 @@ The release runs ended with rc 0:
 
 From the clean clone to the second verdict took 3 h 27 min, inside one
 session of the machine that ran it.
+
+
+Release run on rebuild_18: release 1.2
+--------------------------------------
+
+``make signoff`` ran from a clean clone of commit 2eba522 with an empty build
+folder. During its routed ECO the checkout was fast-forwarded to bd6cd11,
+which changes only ``flow/views.tcl`` and a comment of
+``scripts/check_view_timing.tcl``, both first used after that point, so the
+run is the build of bd6cd11. It ended with rc 0 after 3 h 25 min (12,318 s), with other runs beside it
+on the machine: synthesis to the final database in 2 h 32 min (placement 480
+s, clock trees 239 s, the four repairs 222, 137, 141 and 1,738 s, global
+routing and its repair 388 s, detailed routing 2,810 s, the routed ECO's two
+rounds 1,818 and 975 s, final 38 s), then ``SIGNOFF PASS whittling_chn: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record`` beside the
+views (2,409 s), then all 10 own checks (768 s): the controller simulation
+(242 passed), the reset check, the floorplan rules (54.04% starting
+utilization), scan shift (16 of 16 chains), the capture-bus latency (256 of
+256 bits), the SLVT share (5.0%), the clock targets (36 passed), the hold
+buffer count (1,881), the views' read-back (every session within 45 ps) and
+the pins against release 1.1's (737 pins and the pin order equal). Its final
+DEF, netlist and recorded figures equal ``rebuild_17``'s.
+
+``signoff run signoff/whittling_chn.toml --release -j 4 --out
+build/signoff/release`` started on the same build once its database was
+final, beside make's own sign-off. Its ``record`` group compares the run's
+figures with ``runs/signoff.csv``; that file was set before the start to the
+one that ``rebuild_17``'s ``--record`` run had written on a database equal
+to this one, and make's own run wrote its figures over it during the release
+run. It ended with rc 0 after 3,863 s::
+
+   SIGNOFF PASS whittling_chn: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``record`` group compared the run's figures with ``runs/signoff.csv``
+(16 of 16 passed), which make's run had by then written with the same
+figures, and ``lock``, ``bench`` (18 of 18), ``slack`` (78 of 78),
+``clocks`` (27 of 27), ``mutants``, ``faults`` (9 of 9), ``goals`` (10 of
+10) and every other group passed. N/A: ``frozen`` (the configuration
+freezes nothing), ``antenna`` (the kit has no antenna rules), ``rebuilt``
+(no rebuilt view is listed) and ``levels`` (no macro is a hardened
+block).
+
+Release 1.2 is the build of commit bd6cd11. Timing, power and IR drop rest
+on the typical-only SRAM views and the macros' stated power, so those
+figures are estimates.

@@ -1,18 +1,18 @@
 name,figure,value
 whittling_chn,bench_samples_per_kcycle,1000
-whittling_chn,cell_area_um2,10232.7
+whittling_chn,cell_area_um2,9700.38
 whittling_chn,core_area_um2,24961
 whittling_chn,die_area_um2,26350.1
-whittling_chn,excepted_endpoints,7840
+whittling_chn,excepted_endpoints,7830
 whittling_chn,exceptions,46
-whittling_chn,hold_slack_ns,0.006428
+whittling_chn,hold_slack_ns,0.010014
 whittling_chn,max_delays_ns,15.889
 whittling_chn,period_ns,0.889
-whittling_chn,power_mw,98.492
-whittling_chn,setup_slack_ns,0.007379
-whittling_chn,synth_cells,57055
-whittling_chn,timed_endpoints,88229
-whittling_chn,wire_length_um,368741
+whittling_chn,power_mw,90.2947
+whittling_chn,setup_slack_ns,0.017267
+whittling_chn,synth_cells,56378
+whittling_chn,timed_endpoints,88194
+whittling_chn,wire_length_um,360909
 whittling_chn_eco1,bench_samples_per_kcycle,1000
 whittling_chn_eco1,cell_area_um2,10240.9
 whittling_chn_eco1,core_area_um2,24961
